@@ -32,8 +32,8 @@ hclk           in    AHB-Lite clock, 500 MHz, asynchronous to ``clk``
 hresetn        in    AHB-Lite reset, released on a rising edge of ``hclk``
 scan_en        in    scan shift enable
 test_mode      in    opens every clock gate and holds the test configuration
-scan_in[31:0]  in    scan chain inputs
-scan_out[31:0] out   scan chain outputs
+scan_in[63:0]  in    scan chain inputs
+scan_out[63:0] out   scan chain outputs
 ============== ===== ======================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
@@ -333,10 +333,14 @@ cycles, with both clocks running. ``hresetn`` must be held low for at least 4
 ``hclk`` cycles and at least 8 ``clk`` cycles. The two resets may overlap in any
 way.
 
-While ``rst_n`` is low, and until the block has released the reset from every
-register behind it, ``prim_ready``, ``reissue_ready``, ``rec_valid`` and
-``clip_valid`` are low, and every AHB access is answered with ERROR. An access
-that is in its wait states when ``rst_n`` falls is answered with ERROR. The
+The reset reaches the registers through a synchronizer and a register tree,
+so it takes effect at most 8 ``clk`` cycles after ``rst_n`` falls, and the
+outputs keep their function until then. From that point, and until the block
+has released the reset from every register behind it after ``rst_n`` rises,
+``prim_ready``, ``reissue_ready``, ``rec_valid`` and ``clip_valid`` are low. The
+AHB slave sees the main reset through its own synchronizer, at most 4 ``hclk``
+cycles after ``rst_n`` falls, and from then until it sees the release every
+access is answered with ERROR, including one that is in its wait states. The
 SRAM contents are kept, the tile banks become invalid, the credit count
 returns to 32 and the counters are cleared.
 

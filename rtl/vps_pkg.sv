@@ -5,7 +5,7 @@ package vps_pkg;
   localparam int CONTEXTS = 8;
   localparam int BANKS = 2;
   localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 64;
   localparam int RECORD_CREDITS = 32;
   localparam int REPLAY_DEPTH = 16;
 

@@ -1,0 +1,61 @@
+module vps_output
+  import vps_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset_in,
+  input  logic              test_mode,
+
+  // spine stage 2
+  input  logic [1:0]        stage_valid_next,
+  input  logic [1:0]        stage_valid,
+  input  logic [SLOT_W-1:0] stage_slot0,
+  input  logic [SLOT_W-1:0] stage_slot1,
+  input  logic [11:0]       side0,
+  input  logic [11:0]       side1,
+
+  // rasterizer pins
+  output logic [1:0]        rec_valid,
+  output logic [REC_W-1:0]  rec_data0,
+  output logic [REC_W-1:0]  rec_data1,
+  input  logic [1:0]        rec_credit,
+  output logic [1:0]        credit_return
+);
+
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= 2'b00;
+      credit_return <= 2'b00;
+    end else begin
+      rec_valid <= stage_valid;
+      credit_return <= rec_credit;
+    end
+  end
+
+  // an empty slot arrives as zero, so one extra clock clears the output after a record
+  logic [1:0] slot_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_gate
+    vps_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .enable_next(stage_valid_next[k] | stage_valid[k]),
+      .gated_clk(slot_clk[k])
+    );
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    rec_data0 <= {side0, stage_slot0};
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    rec_data1 <= {side1, stage_slot1};
+  end
+
+endmodule

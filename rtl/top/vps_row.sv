@@ -1,0 +1,88 @@
+module vps_row
+  import vps_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                  clk,
+  input  logic                  reset_in,
+
+  // grants from the arbiter
+  input  logic [1:0]            grant_pop,
+  input  logic [1:0]            grant_emit0,
+  input  logic [1:0]            grant_emit1,
+
+  // status towards the spine
+  output logic [1:0]            token_valid,
+  output logic [3:0]            token_kind,
+  output logic [1:0]            token_epoch,
+  output logic [1:0]            hold_q,
+  output logic [SLOT_W-1:0]     merge_slot0,
+  output logic [SLOT_W-1:0]     merge_slot1,
+
+  // the two tiles of the row
+  output logic                  tile_rst_n,
+  input  logic [1:0]            tile_token_valid,
+  input  logic [3:0]            tile_token,
+  input  logic [1:0]            tile_token_epoch,
+  input  logic [1:0]            tile_hold,
+  input  logic [TILE_REC_W-1:0] tile_data0,
+  input  logic [TILE_REC_W-1:0] tile_data1,
+  output logic [1:0]            tile_pop
+);
+
+  localparam logic [3:0] LEFT_INDEX = 4'(2 * ROW);
+  localparam logic [3:0] RIGHT_INDEX = 4'(2 * ROW + 1);
+
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= reset_in;
+  end
+
+  assign tile_rst_n = rst_n;
+
+  // status and hold registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= 2'b00;
+      hold_q <= 2'b00;
+    end else begin
+      token_valid <= tile_token_valid;
+      hold_q <= tile_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_kind <= tile_token;
+    token_epoch <= tile_token_epoch;
+  end
+
+  // grant register, which pops the tiles directly
+  logic [1:0] pop_q;
+  logic [1:0] emit0_q;
+  logic [1:0] emit1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q <= 2'b00;
+      emit0_q <= 2'b00;
+      emit1_q <= 2'b00;
+    end else begin
+      pop_q <= grant_pop;
+      emit0_q <= grant_emit0;
+      emit1_q <= grant_emit1;
+    end
+  end
+
+  assign tile_pop = pop_q;
+
+  // slot merge
+  logic [SLOT_W-1:0] left_slot;
+  logic [SLOT_W-1:0] right_slot;
+
+  assign left_slot = {LEFT_INDEX, tile_data0};
+  assign right_slot = {RIGHT_INDEX, tile_data1};
+  assign merge_slot0 = ({SLOT_W{emit0_q[0]}} & left_slot) | ({SLOT_W{emit0_q[1]}} & right_slot);
+  assign merge_slot1 = ({SLOT_W{emit1_q[0]}} & left_slot) | ({SLOT_W{emit1_q[1]}} & right_slot);
+
+endmodule
