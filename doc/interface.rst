@@ -316,14 +316,19 @@ the order in which they arrived, and no record of a younger triangle leaves
 before the records of the last piece. Younger triangles that were in flight
 when the clip was found are processed again and keep their place.
 
-A triangle takes the state of its context from one of two banks. A write that
-has landed in the SRAM marks stale every bank that holds its context or is
-being loaded with it. A triangle accepted on ``prim_*`` after the OKAY of a write
-sees the new value. A triangle accepted before the write's address phase sees
-the old value, also when it is processed again after a clip, and so do the
-pieces of a clipped triangle. A triangle accepted between those two points sees
-either value, and once one triangle of a context has seen the new value, every
-later triangle of that context does.
+A triangle takes the state of its context from one of two banks, chosen
+when it is first issued to the tiles. It keeps that bank when it is processed
+again after a clip, and its pieces use the same bank. A write that has landed
+in the SRAM marks stale every bank that holds its context or is being loaded
+with it, and a stale bank serves only the triangles that had chosen it before.
+As seen at the ports:
+
+* a triangle accepted on ``prim_*`` after the OKAY of a write sees the new value;
+* a triangle accepted earlier sees the old or the new value, and once one
+  triangle of a context has seen the new value, every later triangle of that
+  context does;
+* the pieces of a clipped triangle see the value that the triangle saw, so a
+  write whose address phase follows the clip request is not seen by them.
 
 Resets
 ------
