@@ -139,6 +139,9 @@ reissue_multicast   in    multicast flag of the piece, taken with ``reissue_firs
 A clip is outstanding from the cycle after the third transfer of its request
 until the transfer with ``reissue_last`` = 1 has been taken. ``reissue_ready`` is
 high only while a clip is outstanding and the flush that it caused has drained.
+It comes from a register whose next state takes ``reissue_valid`` and
+``reissue_last`` straight from the pins, so it is low in the cycle after the
+last transfer.
 The clipper answers every request, in one of two forms:
 
 * pieces: a sequence of pieces of three transfers each, the first of each with
