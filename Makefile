@@ -9,6 +9,7 @@ TILE_RTL_FILES := rtl/vps_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildc
 
 include mk/flow.mk
 include mk/model.mk
+include mk/ci.mk
 
 help:
 	@echo "make ci            the checks that run on every landing"

@@ -23,7 +23,7 @@ model = ["model/fakeram7_128x64.sv"]
 name = "vps_tile"
 lef = "build/vps_tile/views/vps_tile.lef"
 gds = "build/vps_tile/final.gds"
-lib = { slow = "build/vps_tile/views/vps_tile_slow.lib", fast = "build/vps_tile/views/vps_tile_fast.lib" }
+lib = { slow = "build/vps_tile/views/vps_tile_slow.lib", typical = "build/vps_tile/views/vps_tile_typical.lib", fast = "build/vps_tile/views/vps_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,46 @@
+# tester clocks
+# Both come from the same tester clock in this mode, so paths between them are
+# timed as ordinary paths.
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $clk_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so their own delays get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# shift mode: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ahb_outside [at_mean_arrival hclk]
+
+# every port
+# the tester drives and samples each pin in the middle of its period
+set tester_delay [expr {0.50 * $clk_period}]
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_outputs [get_ports -filter "direction == output" {ahb_*}]
+set main_inputs [get_ports -filter "direction == input" {prim_* rec_* clip_* reissue_* scan_* test_mode rst_n}]
+set main_outputs [get_ports -filter "direction == output" {prim_* rec_* clip_* reissue_* scan_*}]
+set_input_delay {*}$outside -max $tester_delay $main_inputs
+set_input_delay {*}$outside -min 0 $main_inputs
+set_output_delay {*}$outside -max $tester_delay $main_outputs
+set_output_delay {*}$outside -min 0 $main_outputs
+set_input_delay {*}$ahb_outside -max $tester_delay $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max $tester_delay $ahb_outputs
+set_output_delay {*}$ahb_outside -min 0 $ahb_outputs

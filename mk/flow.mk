@@ -1,0 +1,159 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+THREADS ?= 8
+BUILD_DIR ?= build
+FLOW_SCRATCH := $(BUILD_DIR)/flow_scratch
+LIB_DIR := $(FLOW_SCRATCH)/lib
+RTL_FILES ?= rtl/vps_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TILE_RTL_FILES ?= $(filter-out rtl/top/%,$(RTL_FILES))
+
+TILE := $(BUILD_DIR)/vps_tile
+TOP := $(BUILD_DIR)/vps_top
+FLOW_COMMON := flow/common.tcl
+TILE_VIEW_DIR := $(TILE)/views
+TILE_VIEWS := $(TILE_VIEW_DIR)/vps_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/vps_tile_$(corner).lib)
+
+# what differs between the levels
+SYNTH_FILES_vps_tile = $(TILE_RTL_FILES)
+SYNTH_FILES_vps_top = $(RTL_FILES)
+FLOORPLAN_SCRIPT_vps_tile := flow/floorplan.tcl
+FLOORPLAN_SCRIPT_vps_top := flow/top_floorplan.tcl
+BLOCK_VIEWS_vps_top = $(TILE_VIEWS)
+PDN_SCRIPT_vps_tile := flow/pdn.tcl
+PDN_SCRIPT_vps_top := flow/top_pdn.tcl
+
+# liberty, unpacked for abc
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	@zcat $< > $@.new && mv $@.new $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# content stamps
+# A stage reruns when the md5 of its inputs changes, not their dates, since the
+# checkout is laid anew for every run. $(1) stamp, $(2) input files, $(3) words
+# that also count, such as file lists.
+define write_stamp
+@mkdir -p $(dir $(1))
+@{ md5sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(1) level, $(2) stage, $(3) command; the log and the run time go to logs/
+define run_stage
+@mkdir -p $(BUILD_DIR)/$(1)/logs
+@echo "$(2) $(1)"
+@LEVEL=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
+  TILE_VIEW_DIR=$(TILE_VIEW_DIR) /usr/bin/time -f '%e s elapsed, %M kB' -o $(BUILD_DIR)/$(1)/logs/$(2).time \
+  env $(3) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }
+@echo "$(2) $(1): $$(cat $(BUILD_DIR)/$(1)/logs/$(2).time)"
+endef
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(foreach stage,synth floorplan pdn gpl place image,$(BUILD_DIR)/%/$(stage).stamp) \
+  $(foreach stage,floorplan pdn gpl place,$(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/synth.v
+
+# synthesis
+$(BUILD_DIR)/%/synth.stamp: FORCE | $(CELL_LIBS)
+	$(call write_stamp,$@,$(SYNTH_FILES_$*) flow/synth.tcl $(FLOW_COMMON) flow/settings_$*.tcl,$(SYNTH_FILES_$*))
+
+$(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.stamp
+	$(call run_stage,$*,synth,RTL_FILES="$(SYNTH_FILES_$*)" $(YOSYS) -c flow/synth.tcl)
+
+# the top reads the tile's views from its floorplan on
+$(foreach stage,floorplan gpl place,$(TOP)/$(stage).stamp): $(TILE_VIEWS)
+
+# floorplan and power grid
+$(BUILD_DIR)/%/floorplan.stamp: $(BUILD_DIR)/%/synth.v FORCE
+	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) $(FLOORPLAN_SCRIPT_$*) $(FLOW_COMMON) flow/settings_$*.tcl)
+
+$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/floorplan.stamp
+	$(call run_stage,$*,floorplan,$(OPENROAD_RUN) $(FLOORPLAN_SCRIPT_$*))
+
+$(BUILD_DIR)/%/pdn.stamp: $(BUILD_DIR)/%/floorplan.odb FORCE
+	$(call write_stamp,$@,$< $(PDN_SCRIPT_$*) $(FLOW_COMMON) flow/settings_$*.tcl)
+
+$(BUILD_DIR)/%/pdn.odb: $(BUILD_DIR)/%/pdn.stamp
+	$(call run_stage,$*,pdn,$(OPENROAD_RUN) $(PDN_SCRIPT_$*))
+
+# global placement with its checks, then repair and legal placement
+$(BUILD_DIR)/%/gpl.stamp: $(BUILD_DIR)/%/pdn.odb FORCE
+	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/global_place.tcl $(FLOW_COMMON) flow/settings_$*.tcl constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD_DIR)/%/gpl.odb: $(BUILD_DIR)/%/gpl.stamp
+	$(call run_stage,$*,gpl,SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/global_place.tcl)
+
+$(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/gpl.odb FORCE
+	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/place.tcl $(FLOW_COMMON) flow/settings_$*.tcl constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/place.stamp
+	$(call run_stage,$*,place,SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/place.tcl)
+
+$(BUILD_DIR)/%/image.stamp: $(BUILD_DIR)/%/place.odb FORCE
+	$(call write_stamp,$@,$< flow/image.tcl)
+
+$(BUILD_DIR)/%/reports/place.png: $(BUILD_DIR)/%/image.stamp
+	$(call run_stage,$*,image,IMAGE=$@ ODB=$(BUILD_DIR)/$*/place.odb \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" $(OPENROAD) -gui -no_splash flow/image.tcl)
+
+# views of the placed tile for the top, one corner a session
+$(TILE)/abstract.stamp: $(TILE)/place.odb FORCE
+	$(call write_stamp,$@,$< flow/abstract.tcl $(FLOW_COMMON) flow/settings_vps_tile.tcl constraints/vps_tile_func.sdc)
+
+$(TILE_VIEW_DIR)/vps_tile_%.lib: $(TILE)/abstract.stamp
+	$(call run_stage,vps_tile,abstract_$*,CORNER=$* SDC_FILE=constraints/vps_tile_func.sdc $(OPENROAD_RUN) flow/abstract.tcl)
+
+$(TILE_VIEW_DIR)/vps_tile.lef: $(TILE_VIEW_DIR)/vps_tile_slow.lib ;
+
+# floorplan checks
+check-floorplan-%: $(BUILD_DIR)/vps_%/floorplan.odb
+	@CHECK_ODB=$< $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/vps_$*/check_floorplan.txt; \
+	  status=$$?; cat $(BUILD_DIR)/vps_$*/check_floorplan.txt; exit $$status
+
+# the bad case edits a good floorplan, and the checker must name each planted fault
+FLOOR_BAD := $(FLOW_SCRATCH)/floorplan_bad
+check-floorplan-bad: $(TILE)/floorplan.odb
+	@mkdir -p $(FLOOR_BAD)
+	@IN_ODB=$< OUT_ODB=$(FLOOR_BAD)/floorplan.odb \
+	  $(OPENROAD) -exit -no_splash tests/cases/floorplan_bad/edit.tcl > $(FLOOR_BAD)/edit.log 2>&1 \
+	  || { tail -n 20 $(FLOOR_BAD)/edit.log; exit 1; }
+	@CHECK_ODB=$(FLOOR_BAD)/floorplan.odb CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(FLOOR_BAD)/check.txt; \
+	  status=$$?; cat $(FLOOR_BAD)/check.txt; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the checker passed a bad floorplan"; exit 1; fi; \
+	  while read -r miss; do \
+	    grep "^MISS " $(FLOOR_BAD)/check.txt | grep -qF "$$miss" || { echo "check-floorplan-bad: no miss for $$miss"; exit 1; }; \
+	  done < tests/cases/floorplan_bad/expected.txt; \
+	  echo "check-floorplan-bad: the checker failed as expected"
+
+# targets
+.PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile abstract-tile \
+  synth-top floorplan-top pdn-top gpl-top place-top check-floorplan check-floorplan-bad
+synth-tile: $(TILE)/synth.v
+floorplan-tile: $(TILE)/floorplan.odb
+pdn-tile: $(TILE)/pdn.odb
+gpl-tile: $(TILE)/gpl.odb
+place-tile: $(TILE)/place.odb $(TILE)/reports/place.png
+abstract-tile: $(TILE_VIEWS)
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+gpl-top: $(TOP)/gpl.odb
+place-top: $(TOP)/place.odb $(TOP)/reports/place.png
+check-floorplan: check-floorplan-tile
