@@ -134,7 +134,6 @@ var
   tri_answer: array [tri_t] of answer_t;
   tri_version: array [tri_t] of versions_t;
   tri_sees_new: array [tri_t] of boolean;
-  tri_may_see_new: array [tri_t] of boolean;
   expected: total_t;
   sram_version: array [ctx_t] of versions_t;
   newest_seen: array [ctx_t] of version_t;
@@ -200,7 +199,6 @@ var
   ahb_ctx: ctx_t;
   ahb_viewport: tile_t;
   ahb_timer: 0..CROSSING;
-  ahb_fence: tri_count_t;
 
   -- clip and reissue
   clip_state: clip_state_t;
@@ -778,7 +776,7 @@ begin
 end;
 
 procedure state_cycle(retired: boolean; retired_bank: bank_t);
-var t: -1..TRIANGLES-1; target: bank_t; c: ctx_t; land: boolean; fenced: boolean;
+var t: -1..TRIANGLES-1; target: bank_t; c: ctx_t; land: boolean;
 begin
   clear_cfg(cfg_out);
   if retired then
@@ -808,17 +806,16 @@ begin
     -- a write waits until every triangle accepted before it reached this
     -- domain has taken its bank, and loads for those triangles go first
     t := first_unbound();
-    fenced := false;
     if t >= 0 then
       c := tri_ctx[t];
       target := 1 - last_bank;
       if free_bank(c) < 0 & bank[target].count = 0 then
         -- otherwise a load goes ahead of a waiting write unless that write
         -- has already waited for one load or is to the same context
-        if ahb = AHB_PENDING & !fenced & (load_waited | ahb_ctx = c) then
+        if ahb = AHB_PENDING & (load_waited | ahb_ctx = c) then
           land := true;
         else
-          if ahb = AHB_PENDING & !fenced then load_waited := true; endif;
+          if ahb = AHB_PENDING then load_waited := true; endif;
           load_active := true;
           load_bank := target;
           load_ctx := c;
@@ -830,7 +827,7 @@ begin
         endif;
       endif;
     endif;
-    if ahb = AHB_PENDING & !fenced & !load_active then land := true; endif;
+    if ahb = AHB_PENDING & !load_active then land := true; endif;
   endif;
 
   -- the write lands in the sram and marks stale every bank with its context
@@ -932,7 +929,6 @@ begin
     tri_outcome[next_tri] := prim_outcome(p);
     tri_ctx[next_tri] := prim_ctx(p);
     bound[next_tri] := false;
-    tri_may_see_new[next_tri] := ahb != AHB_IDLE;
     tri_sees_new[next_tri] := ahb = AHB_DONE;
     if !overflows(tri_mask[next_tri], tri_outcome[next_tri]) then
       expected := expected + record_count(tri_mask[next_tri], tri_outcome[next_tri]);
@@ -960,7 +956,6 @@ begin
     else
       ahb := AHB_PENDING;
       undefine ahb_timer;
-      ahb_fence := next_tri;
     endif;
   case AHB_LANDED:
     ahb := AHB_DONE;
@@ -1011,7 +1006,6 @@ begin
   undefine tri_answer;
   undefine tri_version;
   undefine tri_sees_new;
-  undefine tri_may_see_new;
   expected := 0;
   for c: ctx_t do
     for k: tile_t do sram_version[c][k] := 0; endfor;
@@ -1088,7 +1082,6 @@ begin
   undefine ahb_ctx;
   undefine ahb_viewport;
   undefine ahb_timer;
-  undefine ahb_fence;
   clip_state := CLIP_IDLE;
   undefine clip_tri;
   undefine clip_bank;
