@@ -8,6 +8,7 @@ RTL_FILES := rtl/vps_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 TILE_RTL_FILES := rtl/vps_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 
 include mk/flow.mk
+include mk/flow_top.mk
 include mk/model.mk
 include mk/ci.mk
 

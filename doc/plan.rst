@@ -25,7 +25,7 @@ starts a triangle only when all three vertices are in the replay buffer, so a
 framing error never reaches a tile and a flush never waits for the primitive
 source. It sends the vertices down the spine on a pipelined broadcast bus with
 one valid line per tile, together with the triangle's state bank. Each selected
-tile works on the triangle for about 16 cycles and then leaves one status token
+tile works on the triangle for about 12 cycles and then leaves one status token
 (record, no record or overflow) and, for a record, a 367-bit result at the head
 of its record queue.
 
@@ -43,7 +43,8 @@ slots. The two slots run south along the spine to the output stage, which adds
 the viewport index, context, serial number and last flag and drives ``rec_*``.
 
 The viewport state is held in three SRAMs in the north of the spine and is
-written over AHB-Lite through an asynchronous FIFO into the main clock domain.
+written over AHB-Lite through a request and acknowledge handshake into the main
+clock domain.
 The state unit copies one context (16 viewports of three words, read from the
 three SRAMs in parallel) into one bank of the tiles' double-buffered state
 registers in 16 cycles.
@@ -284,7 +285,7 @@ Clocks, resets and modes
 Clock   Port     Period             Domain
 ======= ======== ================== ==========================================
 main    ``clk``  909 ps (1.10 GHz)  everything except the AHB slave
-AHB     ``hclk`` 2.0 ns (500 MHz)   AHB slave and its side of the FIFOs,
+AHB     ``hclk`` 2.0 ns (500 MHz)   AHB slave and its side of the crossing,
                                     asynchronous to ``clk``
 ======= ======== ================== ==========================================
 
@@ -306,7 +307,7 @@ take it directly as a synchronous reset, and the logic behind them takes a copy
 synchronized by three stages. The slave answers a transfer in the first cycle
 after ``hresetn`` rises, with wait states until that copy is released. The
 synchronized resets are distributed by registers. A reset of one domain also
-resets both sides of the clock-crossing FIFOs through a synchronized reset
+resets both sides of the clock crossing through a synchronized reset
 request and its acknowledge. Clock gates gate idle tiles, pipeline stages, the
 state banks and the SRAMs, and ``test_mode`` opens them. A gate's enable comes
 from a flop on the ungated clock and includes the synchronized reset and the
@@ -319,14 +320,14 @@ Reset       Minimum    Derivation
 =========== ========== ==================================================================
 ``rst_n``   16 ``clk`` 3 cycles to synchronize, 7 for the reset request to cross three
                        ``hclk`` stages (6 ns), 2 for the clearing ``hclk`` edge of the AHB
-                       side of the FIFO and 3 for the acknowledge, 15 in all, and one more
+                       side of the crossing and 3 for the acknowledge, 15 in all, and one more
                        for the synchronizer's uncertainty (the distribution registers and
                        a tile's 4 cycles of reset fall inside this time)
 ``rst_n``   4 ``hclk`` the request's 3 synchronizer stages and the clearing edge
 ``hresetn`` 4 ``hclk`` the 3 synchronizer stages of the logic behind the interface flops
                        and the clearing edge
 ``hresetn`` 8 ``clk``  the request's 3 synchronizer stages in ``clk``, a distribution
-                       register, the clearing edge of the FIFO's main side and 3 cycles
+                       register, the clearing edge of the crossing's main side and 3 cycles
                        to flush the pointer synchronizer behind it
 =========== ========== ==================================================================
 
@@ -620,7 +621,33 @@ Neither model checks the rate, which the workload run measures.
 Sizes at first synthesis
 ------------------------
 
-The figures of this section are entered from the first synthesis.
+The first syntheses of the full RTL (Yosys, ASAP7 slow libraries, before scan
+swap and placement buffering) gave these counts. The tile is about twice its
+estimate and the top's own logic about half again as large as planned.
+
+========================= ============ ====================================
+Unit                      Plan (cells) First synthesis (cells)
+========================= ============ ====================================
+Transform, each of two    4,500        5,919 and 5,945
+Edge setup                6,000        7,175
+Bounding box and cull     2,500        947
+State banks               1,000        960
+Tile queues and control   7,500        6,961 (record queue) and the rest
+                                       of the tile's own logic
+Tile, flat netlist        26,000       52,901 (6,397 flip-flops)
+Top's own logic           22,000       34,767 (8,722 flip-flops)
+========================= ============ ====================================
+
+The record queue is larger than planned because ``out_hold`` must reserve an
+entry for every triangle in the tile's pipeline, which gives eleven records of
+367 bits. The difference between the unit sum and the flat tile count is
+mostly the buffers and inverters that mapping adds for fanout. With one
+transform unit a tile would save about 6,000 cells and halve the six-viewport
+rate, below the required 1.9 records per clock, so ``TRANSFORM_UNITS`` stays at
+2. At 58% utilization the tile is about 112.5 x 112.6 um, and the top outline
+that follows from it is 287.6 x 1037.9 um (0.30 mm2). The whole block, sixteen
+placed tiles and the top, is about 1.03 million placed cells with taps,
+against the 433,000 of the first estimate.
 
 RTL freeze
 ----------

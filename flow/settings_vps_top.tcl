@@ -1,0 +1,86 @@
+# synthesis
+set top_module vps_top
+set blackbox_modules {vps_tile fakeram7_128x64}
+set macro_cells {fakeram7_128x64}
+set clock_period 909
+set primary_vt L
+set map_vts {L R}
+set repair_vts {L R SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+
+# floorplan
+# The outline is built from the bottom up: south band, eight rows of tiles,
+# north band, with the spine between the two tile columns.
+set core_margin 1.08
+set tile_column_orients {R0 MY}
+set tile_rows 8
+
+# The spine carries about 1,100 wires south at its busiest cut: both merged
+# record slots (2 x 371), the cfg bus (194), the vertex bus (about 100), and the
+# tokens, holds and grants. M3, M5 and M7 give 64 tracks a micron; with a
+# tenth lost to straps and half kept for local wiring that is 28 a micron, or
+# 40 um. Three SRAMs in two stacks with 13 um of pin room each need 60, which
+# sets the width at 1,120 sites.
+set spine_width 60.48
+
+# Tiles sit on the rows (0.27), the M4 tracks (0.048) and the M6 tracks (0.064)
+# at once, so their y is a multiple of 8.64. Nothing crosses a channel but the
+# grid above M6, so each channel is the least gap that keeps the next tile on
+# that grid.
+set tile_grid 8.64
+set channel_limit 10.0
+
+# SRAMs sit on the rows and the M4 tracks, a grid of 2.16. The north band holds
+# two SRAMs stacked flush with the north edge (43.2) and three rows of 2.16 below
+# them for hold buffers and the cfg registers.
+set macro_grid 2.16
+set sram_band_height 49.68
+
+# The south band takes the fan-out of both record slots to 770 pins along the
+# whole edge: about 300 wires cross each side of the spine's foot, 17 um of M4
+# and M6 at half use.
+set south_band_height 21.6
+
+# The arbiter and its queues take about 500 um2 after synthesis; a fence of
+# the spine's width and 48 um keeps them under a third of its area.
+set arbiter_fence_height 48.0
+
+# rows are cut this far from a macro, which also clears the channels of rows
+set macro_halo {2.16 3.24}
+
+set aspect_limits {0.5 4.0}
+set tap_distance 25
+set tap_distance_limit 30
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# pins
+set pin_sides {
+  prim_* top ahb_* top clk top hclk top rst_n top hresetn top scan_* top test_mode top
+  rec_* bottom clip_* right reissue_* right
+}
+set vertical_pin_layers {M5 M7}
+set horizontal_pin_layers {M4 M6}
+
+# power grid
+set supply_pin_layer M9
+set rail_layers {M1 M2}
+set strap_layers {M7 M8 M9}
+set strap_widths {0.544 1.6 1.6}
+set strap_spacings {0.544 1.6 1.6}
+set strap_pitches {10.8 21.6 21.6}
+set strap_offsets {2.7 5.4 5.4}
+set sram_strap_layers {M5 M6}
+set sram_strap_widths {0.12 0.288}
+set sram_strap_pitches {2.4 5.4}
+set sram_strap_offsets {1.2 1.35}
+# the deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen gives
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+# the platform gives M8 and M9 no resistance; these are the extraction rules' values
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# placement
+set place_density 0.45
+set slvt_share_limit 0.32
