@@ -14,7 +14,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=mixed +seed=1",
+                 "+test=numbers",
+                 "+test=context +seed=3",
+                 "+test=sweep",
+                 "+test=clip +seed=4",
+                 "+test=ahb",
+                 "+test=resets +seed=5",
+                 "+test=reset_sweep",
+                 "+test=grants +seed=6",
+                 "+test=framing +seed=7",
+                 "+test=random +seed=8"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vps_model_pkg.sv",

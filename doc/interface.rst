@@ -217,8 +217,9 @@ Scissor bounds are signed 16-bit whole pixels, inclusive, with the minimum in
 bits 15:0 of each 32-bit half. The counters are 16 bits wide in bits 15:0,
 stop at 0xFFFF, and are cleared by any write. BANK_STATUS holds, for bank b,
 valid in bit ``8b``, stale in bit ``8b + 1`` and the context in bits
-``8b + 4`` to ``8b + 2``. The SRAMs are not reset, so state must be written
-before a context is used. A 32-bit write is a read-modify-write of the 64-bit
+``8b + 4`` to ``8b + 2``. After a main reset both banks are invalid, and
+the first context to be used is loaded into bank 0. The SRAMs are not reset,
+so state must be written before a context is used. A 32-bit write is a read-modify-write of the 64-bit
 word.
 
 Context loads and AHB accesses share the SRAMs. A load has priority, and an

@@ -146,31 +146,6 @@ package vps_bench_pkg;
       return low;
     endfunction
 
-    function int highest_version(int c, realtime last_time);
-      int high;
-      high = 0;
-      for (int k = 0; k < contexts[c].versions.size(); k++) begin
-        if (contexts[c].versions[k].addr_time <= last_time) begin
-          high = k;
-        end
-      end
-      return high;
-    endfunction
-
-    function void candidates(int c, realtime first_time, realtime last_time, ref int list[$]);
-      int low;
-      int high;
-      low = lowest_version(c, first_time);
-      high = highest_version(c, last_time);
-      list.delete();
-      for (int k = low; k <= high; k++) begin
-        list.push_back(k);
-      end
-      if (list.size() == 0) begin
-        list.push_back(high);
-      end
-    endfunction
-
     function context_state_t state(int c, int k);
       context_state_t result;
       StateVersion version;
@@ -272,13 +247,20 @@ package vps_bench_pkg;
     logic [2:0] ctx;
     realtime first_time;
     realtime last_time;
+    int low_version;
+    int considered;
+    realtime pin_time;
     int version[$];
     outcome_t outcome[$];
     int matched;
     bit floor_failed;
     bit requested;
     bit answered;
+    bit split_failed;
     Primitive pieces[$];
+    Primitive family[$];
+    Primitive parent;
+    int drops[$];
 
     function new();
       id = 0;
@@ -290,10 +272,20 @@ package vps_bench_pkg;
       ctx = '0;
       first_time = 0.0;
       last_time = 0.0;
+      low_version = 0;
+      considered = -1;
+      pin_time = NEVER;
       matched = 0;
       floor_failed = 1'b0;
       requested = 1'b0;
       answered = 1'b0;
+      split_failed = 1'b0;
+      parent = null;
+    endfunction
+
+    // no later write can reach it: it was issued before something seen at the ports
+    function bit settled();
+      return piece || pin_time < NEVER;
     endfunction
 
     function bit has_kind(kind_t kind);
@@ -327,6 +319,15 @@ package vps_bench_pkg;
       outcome = outcomes_kept;
     endfunction
 
+    function bit uses(int k);
+      foreach (version[i]) begin
+        if (version[i] == k) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function string describe();
       return $sformatf("%s %0d ctx %0d tag %h%s", piece ? "piece of triangle" : "triangle", id,
                        ctx, tag, multicast ? " multicast" : "");
@@ -334,7 +335,11 @@ package vps_bench_pkg;
 
     function string details();
       string text;
-      text = $sformatf("x %h y %h taken %0.3f..%0.3f ns, versions", x, y, first_time, last_time);
+      text = $sformatf("x %h y %h taken %0.3f..%0.3f ns", x, y, first_time, last_time);
+      if (pin_time < NEVER) begin
+        text = {text, $sformatf(", issued before %0.3f ns", pin_time)};
+      end
+      text = {text, ", versions"};
       foreach (version[i]) begin
         text = {text, $sformatf(" %0d", version[i])};
       end
@@ -349,6 +354,7 @@ package vps_bench_pkg;
     string messages[$];
     logic [7:0] serial;
     int clip_errors;
+    int clip_errors_open;
     int triangles;
     int records_matched;
     int clips;
@@ -359,6 +365,7 @@ package vps_bench_pkg;
       history = states;
       serial = '0;
       clip_errors = 0;
+      clip_errors_open = 0;
       triangles = 0;
       records_matched = 0;
       clips = 0;
@@ -373,21 +380,68 @@ package vps_bench_pkg;
     function void reset();
       entries.delete();
       serial = '0;
-      clip_errors = 0;
+      clear_clip_errors();
     endfunction
 
-    function void evaluate(Primitive p);
+    function void clear_clip_errors();
+      clip_errors = 0;
+      clip_errors_open = 0;
+    endfunction
+
+    function void add_version(Primitive p, int k);
       logic [15:0] selected;
-      p.outcome.delete();
+      logic [15:0] missing;
       selected = selected_viewports(p.tag, p.multicast);
-      foreach (p.version[i]) begin
-        if ((selected & ~history.programmed(int'(p.ctx), p.version[i])) != '0) begin
-          fail($sformatf("bench: %s selects viewports %h without programmed state", p.describe(),
-                         selected & ~history.programmed(int'(p.ctx), p.version[i])));
-        end
-        p.outcome.push_back(evaluate_primitive(p.x, p.y, p.tag, p.multicast,
-                                               history.state(int'(p.ctx), p.version[i])));
+      missing = selected & ~history.programmed(int'(p.ctx), k);
+      if (missing != '0) begin
+        fail($sformatf("bench: %s selects viewports %h without programmed state", p.describe(),
+                       missing));
       end
+      p.version.push_back(k);
+      p.outcome.push_back(evaluate_primitive(p.x, p.y, p.tag, p.multicast,
+                                             history.state(int'(p.ctx), k)));
+    endfunction
+
+    // a triangle may take any version from the last one answered before it was taken up to
+    // the last one whose address phase precedes its issue, which is bounded by what the
+    // ports show of it or of a younger triangle
+    function void extend(Primitive p, realtime bound);
+      ContextHistory context_history;
+      if (p.piece) begin
+        return;
+      end
+      if (p.pin_time < bound) begin
+        bound = p.pin_time;
+      end
+      context_history = history.contexts[int'(p.ctx)];
+      while (p.considered + 1 < context_history.versions.size() &&
+             context_history.versions[p.considered + 1].addr_time < bound) begin
+        p.considered++;
+        add_version(p, p.considered);
+      end
+    endfunction
+
+    function void pin(Primitive p, realtime issued);
+      int versions_kept[$];
+      outcome_t outcomes_kept[$];
+      if (p.settled()) begin
+        return;
+      end
+      extend(p, issued);
+      p.pin_time = issued;
+      foreach (p.version[i]) begin
+        if (history.contexts[int'(p.ctx)].versions[p.version[i]].addr_time < issued) begin
+          versions_kept.push_back(p.version[i]);
+          outcomes_kept.push_back(p.outcome[i]);
+        end
+      end
+      if (versions_kept.size() == 0) begin
+        fail($sformatf("%s: no state version fits both its order and the time it was issued",
+                       p.describe()));
+        return;
+      end
+      p.version = versions_kept;
+      p.outcome = outcomes_kept;
       if (p.version.size() > 1) begin
         ambiguous++;
       end
@@ -406,8 +460,9 @@ package vps_bench_pkg;
       p.ctx = ctx;
       p.first_time = first_time;
       p.last_time = last_time;
-      history.candidates(int'(ctx), first_time, last_time, p.version);
-      evaluate(p);
+      p.low_version = history.lowest_version(int'(ctx), first_time);
+      p.considered = p.low_version - 1;
+      extend(p, $realtime);
       entries.push_back(p);
       return p;
     endfunction
@@ -436,6 +491,64 @@ package vps_bench_pkg;
       p.outcome = outcomes_kept;
     endfunction
 
+    // every piece of one clip and the clipped triangle use one version
+    function void restrict_versions(Primitive p, Primitive source);
+      int versions_kept[$];
+      outcome_t outcomes_kept[$];
+      foreach (p.version[i]) begin
+        if (source.uses(p.version[i])) begin
+          versions_kept.push_back(p.version[i]);
+          outcomes_kept.push_back(p.outcome[i]);
+        end
+      end
+      if (versions_kept.size() == 0) begin
+        if (!source.parent.split_failed) begin
+          source.parent.split_failed = 1'b1;
+          fail($sformatf("the pieces of %s do not all see one state version",
+                         source.parent.describe()));
+          fail($sformatf("  %s", source.details()));
+          fail($sformatf("  %s", p.details()));
+        end
+        return;
+      end
+      p.version = versions_kept;
+      p.outcome = outcomes_kept;
+    endfunction
+
+    function void share_versions(Primitive p);
+      if (p.parent == null) begin
+        return;
+      end
+      restrict_versions(p.parent, p);
+      foreach (p.parent.family[i]) begin
+        if (p.parent.family[i] != p) begin
+          restrict_versions(p.parent.family[i], p);
+        end
+      end
+    endfunction
+
+    // a piece that overflows again is dropped, counted once the version of the clip is known
+    function void count_drops(Primitive p);
+      int dropping;
+      foreach (p.family[i]) begin
+        dropping = 0;
+        foreach (p.version[k]) begin
+          foreach (p.family[i].drops[j]) begin
+            if (p.family[i].drops[j] == p.version[k]) begin
+              dropping++;
+            end
+          end
+        end
+        if (dropping == p.version.size()) begin
+          if (clip_errors < 16'hFFFF) begin
+            clip_errors++;
+          end
+        end else if (dropping > 0) begin
+          clip_errors_open++;
+        end
+      end
+    endfunction
+
     function void retire(Primitive p);
       int lowest;
       lowest = p.version[0];
@@ -447,14 +560,26 @@ package vps_bench_pkg;
       if (!p.piece && lowest > history.contexts[int'(p.ctx)].floor_index) begin
         history.contexts[int'(p.ctx)].floor_index = lowest;
       end
+      if (p.family.size() > 0) begin
+        count_drops(p);
+      end
     endfunction
 
-    function void advance();
+    // retire what is decided at the head; with a time, the head was issued before it
+    function void advance(realtime issued = NEVER);
       Primitive p;
       while (entries.size() > 0) begin
         p = entries[0];
+        if (issued < NEVER) begin
+          pin(p, issued);
+        end else begin
+          extend(p, $realtime);
+        end
         apply_floor(p);
         if (p.all_kind(KIND_NOTHING)) begin
+          if (!p.settled()) begin
+            break;
+          end
           retire(p);
           void'(entries.pop_front());
           continue;
@@ -517,7 +642,8 @@ package vps_bench_pkg;
       return (text == "") ? "no version" : {"version", text};
     endfunction
 
-    function void on_record(logic [REC_W-1:0] data);
+    // a record that the ports showed from the clock edge at time shown
+    function void on_record(logic [REC_W-1:0] data, realtime shown);
       Primitive p;
       int matching[$];
       int first_records;
@@ -525,7 +651,7 @@ package vps_bench_pkg;
       outcome_t outcomes_kept[$];
       bit complete;
       forever begin
-        advance();
+        advance(shown);
         if (entries.size() == 0) begin
           fail($sformatf("record with none expected: %s", describe_record(data)));
           return;
@@ -554,6 +680,7 @@ package vps_bench_pkg;
         end
         if (matching.size() == 0 && p.has_kind(KIND_NOTHING)) begin
           p.keep_kind(KIND_NOTHING, 1'b1);
+          share_versions(p);
           continue;
         end
         if (matching.size() == 0) begin
@@ -577,6 +704,7 @@ package vps_bench_pkg;
         end
         p.version = versions_kept;
         p.outcome = outcomes_kept;
+        share_versions(p);
         p.matched++;
         records_matched++;
         complete = 1'b1;
@@ -594,14 +722,16 @@ package vps_bench_pkg;
       end
     endfunction
 
-    // the triangle that a clip request must belong to, or null
+    // the triangle that a clip request must belong to, or null; the request's first vertex
+    // was taken at time first
     function Primitive on_clip_request(triple_t x, triple_t y, logic [15:0] tag, logic multicast,
-                                       logic [2:0] ctx, logic [15:0] overflow);
+                                       logic [2:0] ctx, logic [15:0] overflow, realtime first);
       Primitive p;
       int matching[$];
       advance();
       foreach (entries[i]) begin
         p = entries[i];
+        pin(p, first);
         if (p.piece || p.requested || !p.has_kind(KIND_CLIP)) begin
           continue;
         end
@@ -620,6 +750,7 @@ package vps_bench_pkg;
           fail($sformatf("clip request mismatch: got x %h y %h tag %h multicast %0b ctx %0d overflow %h, expected %s x %h y %h overflow %h",
                          x, y, tag, multicast, ctx, overflow, p.describe(), p.x, p.y,
                          p.outcome[0].overflow_mask));
+          fail($sformatf("  %s", p.details()));
           p.requested = 1'b1;
           clips++;
           return p;
@@ -640,27 +771,28 @@ package vps_bench_pkg;
     endfunction
 
     function void on_piece(Primitive clipped, Primitive piece);
-      int dropped;
+      outcome_t outcome;
       if (clipped == null) begin
         return;
       end
       piece.piece = 1'b1;
       piece.id = clipped.id;
       piece.ctx = clipped.ctx;
-      piece.version = clipped.version;
-      evaluate(piece);
-      dropped = 0;
-      foreach (piece.outcome[k]) begin
-        if (outcome_kind(piece.outcome[k]) == KIND_CLIP) begin
-          piece.outcome[k] = '0;
-          dropped = 1;
+      piece.parent = clipped;
+      piece.pin_time = clipped.pin_time;
+      foreach (clipped.version[k]) begin
+        outcome = evaluate_primitive(piece.x, piece.y, piece.tag, piece.multicast,
+                                     history.state(int'(piece.ctx), clipped.version[k]));
+        if (outcome_kind(outcome) == KIND_CLIP) begin
+          outcome = '0;
+          piece.drops.push_back(clipped.version[k]);
         end
-      end
-      if (dropped != 0 && clip_errors < 16'hFFFF) begin
-        clip_errors++;
+        piece.version.push_back(clipped.version[k]);
+        piece.outcome.push_back(outcome);
       end
       pieces_taken++;
       clipped.pieces.push_back(piece);
+      clipped.family.push_back(piece);
       advance();
     endfunction
 
@@ -672,20 +804,17 @@ package vps_bench_pkg;
       advance();
     endfunction
 
+    // nothing is left but triangles that make no record under any version they may take
     function bit idle();
       advance();
-      return entries.size() == 0;
-    endfunction
-
-    function int records_pending();
-      int total;
-      total = 0;
       foreach (entries[i]) begin
-        if (outcome_kind(entries[i].outcome[0]) == KIND_RECORDS) begin
-          total += count_ones(entries[i].outcome[0].record_mask) - entries[i].matched;
+        extend(entries[i], $realtime);
+        apply_floor(entries[i]);
+        if (!entries[i].all_kind(KIND_NOTHING)) begin
+          return 1'b0;
         end
       end
-      return total;
+      return 1'b1;
     endfunction
 
     function string head_text();

@@ -10,6 +10,7 @@ module vps_tb;
   localparam real HCLK_PHASE = 0.3137;
   localparam real SETTLE = 0.02;
   localparam real RESET_SEEN = 4.0 * HCLK_PERIOD;
+  localparam int RESET_EFFECT = 8;
   localparam real RELEASE_WINDOW = 120.0;
   localparam realtime RUN_LIMIT = 60000.0;
 
@@ -226,6 +227,7 @@ module vps_tb;
   int clip_ready_mode;
   int answer_mode;
   int answer_delay_max;
+  bit answer_hold;
   bit clip_outstanding;
   int clip_beats;
   triple_t request_x;
@@ -234,6 +236,7 @@ module vps_tb;
   logic request_multicast;
   logic [2:0] request_ctx;
   logic [15:0] request_overflow;
+  realtime request_first_time;
   Primitive clipped;
   bit clip_held;
   logic [31:0] held_x;
@@ -255,6 +258,8 @@ module vps_tb;
   int main_reset_left;
   realtime reset_fall[$];
   realtime reset_rise[$];
+  int reset_effect_cycle;
+  bit reset_models_due;
   int bus_reset_request;
   bit bus_reset_active;
   realtime bus_reset_fall;
@@ -265,6 +270,8 @@ module vps_tb;
   int bank_contexts_seen;
   bit bank_seen[8];
   bit bank_written[8];
+  bit bank_unsure[8];
+  Primitive bank_last[8];
   bit bank_stale_reload;
 
   // ahb master
@@ -545,7 +552,7 @@ module vps_tb;
         default: clip_ready_next = random_below(4) == 0;
       endcase
 
-      if (!reissue_offering && rst_n && answer_items.size() > 0) begin
+      if (!reissue_offering && rst_n && !answer_hold && answer_items.size() > 0) begin
         if (reissue_wait >= int'(answer_items[0].gap)) begin
           reissue_current = answer_items.pop_front();
           reissue_offering = 1'b1;
@@ -575,6 +582,7 @@ module vps_tb;
     endfunction
 
     function void take_vertex(vertex_item_t item, realtime taken);
+      Primitive triangle;
       prim_accepted++;
       if (item.first) begin
         if (frame_index != 0) begin
@@ -594,11 +602,11 @@ module vps_tb;
         frame_y[frame_index] = item.y;
         frame_index++;
         if (frame_index == 3) begin
-          void'(board.add_triangle(frame_x, frame_y, frame_tag, frame_multicast, frame_ctx,
-                                   frame_first_time, taken));
+          triangle = board.add_triangle(frame_x, frame_y, frame_tag, frame_multicast, frame_ctx,
+                                        frame_first_time, taken);
           triangles_accepted++;
           accept_cycle.push_back(cycle);
-          bank_use(int'(frame_ctx), selected_viewports(frame_tag, frame_multicast));
+          bank_use(int'(frame_ctx), triangle);
           frame_index = 0;
         end
       end
@@ -610,16 +618,31 @@ module vps_tb;
       end
     endfunction
 
-    function void bank_use(int c, logic [15:0] selected);
+    function void bank_use(int c, Primitive triangle);
       if (!bank_seen[c]) begin
         bank_seen[c] = 1'b1;
         bank_contexts_seen++;
       end
-      if (bank_written[c]) begin
+      if (bank_written[c] || bank_unsure[c]) begin
         bank_stale_reload = 1'b1;
       end
       bank_written[c] = 1'b0;
+      bank_unsure[c] = 1'b0;
+      bank_last[c] = triangle;
       bank_last_ctx = c;
+    endfunction
+
+    // a write marks the bank stale unless the last triangle of its context may have been
+    // issued after the write landed, and then loaded a fresh bank
+    function void bank_write(int c, realtime taken);
+      bank_written[c] = 1'b1;
+      if (bank_last[c] != null && bank_last[c].pin_time >= taken) begin
+        bank_unsure[c] = 1'b1;
+      end
+    endfunction
+
+    function bit bank_stale_matches(int c, logic stale);
+      return bank_unsure[c] || stale == bank_written[c];
     endfunction
 
     function void schedule_credit();
@@ -630,7 +653,7 @@ module vps_tb;
     endfunction
 
     function void take_record(logic [REC_W-1:0] data);
-      board.on_record(data);
+      board.on_record(data, $realtime - SETTLE - clk_high);
       records_shown++;
       if (record_cycles_kept) begin
         record_cycle.push_back(cycle);
@@ -650,6 +673,7 @@ module vps_tb;
         request_multicast = clip_multicast;
         request_ctx = clip_ctx;
         request_overflow = clip_overflow;
+        request_first_time = next_clk_rise();
       end else begin
         if (clip_first) begin
           fail($sformatf("clip_first on vertex %0d of a request", clip_beats));
@@ -669,7 +693,7 @@ module vps_tb;
         clip_outstanding = 1'b1;
         clip_requests++;
         clipped = board.on_clip_request(request_x, request_y, request_tag, request_multicast,
-                                        request_ctx, request_overflow);
+                                        request_ctx, request_overflow, request_first_time);
         prepare_answer();
       end
     endfunction
@@ -707,7 +731,13 @@ module vps_tb;
       int shown;
       int returned;
       bit in_reset;
+      bit reset_held;
       in_reset = !rst_n;
+      reset_held = in_reset && cycle >= reset_effect_cycle;
+      if (reset_held && reset_models_due) begin
+        reset_main_models();
+        reset_models_due = 1'b0;
+      end
       if (!judging) begin
         return;
       end
@@ -718,15 +748,15 @@ module vps_tb;
       end
 
       // primitive port
-      if (in_reset && prim_ready) begin
-        fail("prim_ready high while rst_n is low");
+      if (reset_held && prim_ready) begin
+        fail("prim_ready high 8 cycles after rst_n fell");
       end
       if (prim_valid && prim_ready && !in_reset) begin
         take_vertex(prim_current, next_clk_rise());
         prim_offering = 1'b0;
       end
 
-      // record port
+      // record port, which keeps its function until the reset takes effect
       if (rec_valid == 2'b10) begin
         fail("rec_valid is 2'b10");
       end
@@ -736,10 +766,10 @@ module vps_tb;
       if (!rec_valid[1] && rec_data1 != '0) begin
         fail("rec_data1 nonzero while slot 1 is not valid");
       end
-      if (in_reset && rec_valid != 2'b00) begin
-        fail("rec_valid high while rst_n is low");
+      if (reset_held && rec_valid != 2'b00) begin
+        fail("rec_valid high 8 cycles after rst_n fell");
       end
-      if (!in_reset) begin
+      if (!reset_held) begin
         shown = int'(rec_valid[0]) + int'(rec_valid[1]);
         if (shown > credits) begin
           fail($sformatf("%0d records shown with %0d credits", shown, credits));
@@ -754,7 +784,9 @@ module vps_tb;
       end
 
       // reissue port
-      if (reissue_ready && !clip_outstanding) begin
+      if (reset_held && reissue_ready) begin
+        fail("reissue_ready high 8 cycles after rst_n fell");
+      end else if (reissue_ready && !clip_outstanding) begin
         fail("reissue_ready high with no clip outstanding");
       end
       if (reissue_valid && reissue_ready && !in_reset) begin
@@ -767,21 +799,24 @@ module vps_tb;
                           clip_multicast || clip_ctx != '0 || clip_overflow != '0)) begin
         fail("clip outputs nonzero while clip_valid is low");
       end
-      if (in_reset && clip_valid) begin
-        fail("clip_valid high while rst_n is low");
+      if (reset_held && clip_valid) begin
+        fail("clip_valid high 8 cycles after rst_n fell");
       end
-      if (clip_held && !in_reset) begin
+      // clip_valid may fall without a transfer only when the reset takes effect
+      if (clip_held && !reset_held) begin
         if (!clip_valid) begin
-          fail("clip_valid fell before its vertex was taken");
+          if (!in_reset) begin
+            fail("clip_valid fell before its vertex was taken");
+          end
         end else if (clip_x != held_x || clip_y != held_y || clip_first != held_first) begin
           fail("clip vertex changed before it was taken");
         end
       end
-      clip_held = clip_valid && !clip_ready && !in_reset;
+      clip_held = clip_valid && !clip_ready && !reset_held;
       held_x = clip_x;
       held_y = clip_y;
       held_first = clip_first;
-      if (clip_valid && clip_ready && !in_reset) begin
+      if (clip_valid && clip_ready && !reset_held) begin
         take_clip_beat();
       end
 
@@ -811,10 +846,17 @@ module vps_tb;
       end
     endfunction
 
-    function void reset_main_models();
+    // the primitive source and the clipper stop as rst_n falls
+    function void stop_sources();
       prim_items.delete();
       prim_offering = 1'b0;
       prim_wait = 0;
+      answer_items.delete();
+      reissue_offering = 1'b0;
+      reissue_wait = 0;
+    endfunction
+
+    function void reset_main_models();
       frame_index = 0;
       frame_errors = 0;
       board.reset();
@@ -825,14 +867,14 @@ module vps_tb;
       clip_held = 1'b0;
       clipped = null;
       answer_items.delete();
-      reissue_offering = 1'b0;
-      reissue_wait = 0;
       piece_beat = 0;
       bank_contexts_seen = 0;
       bank_stale_reload = 1'b0;
       for (int c = 0; c < 8; c++) begin
         bank_seen[c] = 1'b0;
         bank_written[c] = 1'b0;
+        bank_unsure[c] = 1'b0;
+        bank_last[c] = null;
       end
     endfunction
 
@@ -850,7 +892,9 @@ module vps_tb;
         main_resets++;
         reset_fall.push_back($realtime);
         reset_rise.push_back(NEVER);
-        reset_main_models();
+        reset_effect_cycle = cycle + RESET_EFFECT;
+        reset_models_due = 1'b1;
+        stop_sources();
       end
     endfunction
 
@@ -1057,12 +1101,10 @@ module vps_tb;
     endfunction
 
     // ahb responses
-    function bit reset_error_required(realtime taken, realtime answered);
+    // an access that was in its wait states as rst_n fell may still get its OKAY
+    function bit reset_error_required(realtime taken);
       foreach (reset_fall[i]) begin
         if (taken >= reset_fall[i] + RESET_SEEN && taken <= reset_rise[i]) begin
-          return 1'b1;
-        end
-        if (taken < reset_fall[i] && answered > reset_fall[i] + RESET_SEEN) begin
           return 1'b1;
         end
       end
@@ -1121,8 +1163,11 @@ module vps_tb;
           fail($sformatf("counter %h has upper bits %h", request.addr, data));
         end
         if (ahb_check_counters) begin
-          if (request.addr == AHB_CLIP_ERRORS && data != 32'(board.clip_errors)) begin
-            fail($sformatf("CLIP_ERRORS %0d, expected %0d", data, board.clip_errors));
+          if (request.addr == AHB_CLIP_ERRORS && (data < 32'(board.clip_errors) ||
+              data > 32'(board.clip_errors + board.clip_errors_open))) begin
+            fail($sformatf("CLIP_ERRORS %0d, expected %0d%s", data, board.clip_errors,
+                           (board.clip_errors_open > 0) ?
+                           $sformatf(" to %0d", board.clip_errors + board.clip_errors_open) : ""));
           end
           if (request.addr == AHB_FRAME_ERRORS && data != 32'(frame_errors)) begin
             fail($sformatf("FRAME_ERRORS %0d, expected %0d", data, frame_errors));
@@ -1161,7 +1206,7 @@ module vps_tb;
                          data_request.addr));
         end
       end else begin
-        if (reset_error_required(data_addr_time, answered)) begin
+        if (reset_error_required(data_addr_time)) begin
           fail($sformatf("OKAY for %s of %h while the main domain is in reset: taken %0.3f, answered %0.3f, rst_n fell %0.3f",
                          access_kind(data_request), data_request.addr, data_addr_time,
                          answered, reset_fall[reset_fall.size() - 1]));
@@ -1169,10 +1214,10 @@ module vps_tb;
         if (data_request.write) begin
           if (data_version >= 0) begin
             history.complete_write(int'(data_request.addr[9:7]), data_version, answered);
-            bank_written[int'(data_request.addr[9:7])] = 1'b1;
+            bank_write(int'(data_request.addr[9:7]), data_addr_time);
           end
           if (data_request.addr == AHB_CLIP_ERRORS) begin
-            board.clip_errors = 0;
+            board.clear_clip_errors();
           end
           if (data_request.addr == AHB_FRAME_ERRORS) begin
             frame_errors = 0;
@@ -1367,6 +1412,23 @@ module vps_tb;
       result.x_max = clamp16(ox + sx * random_real(0.7, 1.1));
       result.y_min = clamp16(oy - sy * random_real(0.7, 1.1));
       result.y_max = clamp16(oy + sy * shrink);
+      return result;
+    endfunction
+
+    function viewport_t wide_viewport();
+      viewport_t result;
+      real sx;
+      real sy;
+      sx = random_real(8000.0, 30000.0) * ((random_below(2) == 0) ? -1.0 : 1.0);
+      sy = random_real(8000.0, 30000.0) * ((random_below(2) == 0) ? -1.0 : 1.0);
+      result.scale_x = float_from_real(sx);
+      result.scale_y = float_from_real(sy);
+      result.offset_x = float_from_real(random_real(-2000.0, 2000.0));
+      result.offset_y = float_from_real(random_real(-2000.0, 2000.0));
+      result.x_min = -16'sd32768;
+      result.y_min = -16'sd32768;
+      result.x_max = 16'sd32767;
+      result.y_max = 16'sd32767;
       return result;
     endfunction
 
@@ -1574,7 +1636,7 @@ module vps_tb;
       logic [31:0] data;
       bit found;
       int other;
-      ahb_read(AHB_BANK_STATUS, data);
+      ahb_read_retry(AHB_BANK_STATUS, data);
       if (bank_contexts_seen == 0) begin
         if (data[0] || data[8]) begin
           fail($sformatf("BANK_STATUS %h shows a valid bank with no triangle since reset", data));
@@ -1584,7 +1646,7 @@ module vps_tb;
       found = 1'b0;
       for (int b = 0; b < 2; b++) begin
         if (data[8 * b] && int'(data[8 * b + 2 +: 3]) == bank_last_ctx &&
-            data[8 * b + 1] == bank_written[bank_last_ctx]) begin
+            bank_stale_matches(bank_last_ctx, data[8 * b + 1])) begin
           found = 1'b1;
           other = 1 - b;
         end
@@ -1594,16 +1656,27 @@ module vps_tb;
                        bank_last_ctx, bank_written[bank_last_ctx]));
         return;
       end
+      if (bank_contexts_seen == 1 && !bank_stale_reload) begin
+        if (!data[0] || int'(data[4:2]) != bank_last_ctx || data[8]) begin
+          fail($sformatf("BANK_STATUS %h: the first context after reset must sit in bank 0 alone", data));
+        end
+      end
       if (bank_contexts_seen == 2 && !bank_stale_reload) begin
         for (int c = 0; c < 8; c++) begin
           if (bank_seen[c] && c != bank_last_ctx) begin
             if (!data[8 * other] || int'(data[8 * other + 2 +: 3]) != c ||
-                data[8 * other + 1] != bank_written[c]) begin
+                !bank_stale_matches(c, data[8 * other + 1])) begin
               fail($sformatf("BANK_STATUS %h: second bank should hold context %0d with stale %0b",
                              data, c, bank_written[c]));
             end
           end
         end
+      end
+    endtask
+
+    task wait_bus_idle();
+      while (ahb_queue.size() > 0 || addr_pending || data_active) begin
+        @(negedge hclk);
       end
     endtask
 
@@ -1777,6 +1850,17 @@ module vps_tb;
         send_shape(SHAPE_LARGE, 16'hFFC0, 1'b1, i % 2);
       end
       wait_drain();
+      // contexts 2, 3 and 0 in turn, so that each of 2 and 3 passes through both banks;
+      // coordinates near the guard band let the low bits of the state reach the records
+      for (int c = 2; c < 4; c++) begin
+        for (int v = 0; v < 16; v++) begin
+          program_viewport(c, v, wide_viewport());
+        end
+      end
+      for (int i = 0; i < 36; i++) begin
+        send_shape(SHAPE_NORMAL, 16'hFFFF, 1'b1, (i % 3 == 2) ? 0 : 2 + i % 3);
+      end
+      wait_drain();
     endtask
 
     function void send_stray_vertex();
@@ -1927,6 +2011,8 @@ module vps_tb;
     task test_clip();
       triple_t x;
       triple_t y;
+      logic [15:0] mask;
+      logic [11:0] addr;
       programmed_mask = 16'hFFFF;
       program_random(0, programmed_mask);
       program_random(1, 16'h000F);
@@ -1950,6 +2036,26 @@ module vps_tb;
         send_shape(SHAPE_CLIP, random_mask(6, programmed_mask), 1'b1, 0);
       end
       wait_drain();
+      // pieces keep the state of the clip request while writes land behind it
+      answer_mode = ANSWER_PIECES;
+      for (int i = 0; i < 6; i++) begin
+        mask = random_mask(3, programmed_mask);
+        answer_hold = 1'b1;
+        send_shape(SHAPE_CLIP, mask, 1'b1, 0);
+        while (!clip_outstanding && !main_quiet()) begin
+          @(negedge clk);
+        end
+        if (clip_outstanding) begin
+          for (int v = 0; v < 16; v++) begin
+            if (mask[v]) begin
+              addr = state_address(AHB_REGION_OFFSET, 0, v, i % 2);
+              ahb_write(addr, float_from_real(real_from_float(history.latest(addr)) + 3.0));
+            end
+          end
+        end
+        answer_hold = 1'b0;
+        wait_drain();
+      end
       // younger triangles behind a clip
       answer_mode = ANSWER_PIECES;
       for (int round = 0; round < 6; round++) begin
@@ -2000,6 +2106,16 @@ module vps_tb;
       viewport_t v;
       logic [31:0] one;
       logic [31:0] half;
+      logic [31:0] far;
+      logic [31:0] specials[4];
+      int ties[9];
+      int index;
+      int exponent;
+      triple_t x;
+      triple_t y;
+      // odd multiples of 1/512, so that each lies on a rounding tie
+      ties = '{1, 5, 43, 257, 2003, 16001, 131073, 2097153, 8388609};
+      specials = '{32'hFF800000, 32'hFFC00000, 32'h7F800000, 32'h7FC00001};
       one = 32'h3F800000;
       half = 32'h3F000000;
       // viewport 0: pixels equal to normalized coordinates
@@ -2124,6 +2240,55 @@ module vps_tb;
                     float_from_real(60000.0), 32'h00000000, 32'h00000000, 16'h1001, 1'b1);
       wait_drain();
       check_counters();
+
+      // contexts 1 and 2 in every tile: offsets from 2^-12 down to 2^-126 that break ties
+      for (int c = 1; c < 3; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          index = (c - 1) * 16 + i;
+          exponent = -12 - (index * 114) / 31;
+          v = plain_viewport((c == 2 && i % 2 == 1) ? -1.0 : 1.0, 0.0);
+          v.offset_x = {c == 2, 8'(127 + exponent), (i % 4 == 3) ? 23'(random32()) : 23'd0};
+          v.offset_y = {c == 2, 8'(127 + exponent), (i % 4 == 1) ? 23'(random32()) : 23'd0};
+          program_viewport(c, i, v);
+        end
+      end
+      for (int c = 1; c < 3; c++) begin
+        for (int t = 0; t < 10; t++) begin
+          for (int i = 0; i < 3; i++) begin
+            x[i] = float_from_real(real'(ties[random_below(9)]) / 512.0);
+            y[i] = float_from_real(real'(ties[random_below(9)]) / 512.0);
+            x[i][31] = random32() & 1;
+            y[i][31] = random32() & 1;
+          end
+          send_vertices(x, y, 16'hFFFF, 1'b1, c);
+        end
+      end
+
+      // infinities and nans beside overflows on one side are rejected in every tile
+      for (int c = 1; c < 3; c++) begin
+        for (int t = 0; t < 8; t++) begin
+          far = float_from_real(-1.0e6);
+          for (int i = 0; i < 3; i++) begin
+            x[i] = float_from_real(0.25 * real'(i) - 0.3);
+            y[i] = float_from_real(0.125 * real'(i * i) + 0.1);
+          end
+          x[0] = specials[t % 4];
+          x[1] = far ^ {specials[t % 4][31] ^ 1'b1, 31'd0};
+          x[2] = x[1] ^ 32'h00400000;
+          if (t >= 4) begin
+            y = x;
+            x[0] = float_from_real(0.5);
+            x[1] = float_from_real(-0.25);
+            x[2] = float_from_real(0.125);
+          end
+          send_vertices(x, y, 16'hFFFF, 1'b1, c);
+        end
+        x = {float_from_real(0.5), float_from_real(1.0e6), 32'hFF800000};
+        y = {float_from_real(-0.3), float_from_real(0.2), float_from_real(0.1)};
+        send_vertices(x, y, 16'hFFFF, 1'b1, c);
+      end
+      wait_drain();
+      check_counters();
     endtask
 
     task test_context();
@@ -2161,7 +2326,8 @@ module vps_tb;
         clk_cycles(random_below(4));
       end
       wait_drain();
-      // banks as the register shows them
+      // banks as the register shows them; a write cut by the reset might not land
+      wait_bus_idle();
       main_reset();
       wait_ready();
       check_bank_status();
@@ -2321,6 +2487,20 @@ module vps_tb;
       end
       check_credit_limit();
 
+      // a reset while the tiles hold records that wait for credits
+      for (int round = 0; round < 3; round++) begin
+        withhold_until = cycle + 1000000;
+        for (int i = 0; i < 24; i++) begin
+          send_shape((i % 2) ? SHAPE_LARGE : SHAPE_NORMAL, programmed_mask, 1'b1, round % 2);
+        end
+        clk_cycles(150 + 50 * round);
+        main_reset(16);
+        withhold_until = cycle;
+        wait_ready();
+        resets_traffic(20, 0, 5);
+        wait_drain();
+      end
+
       // an access in the first cycle after rst_n rises
       main_reset(16);
       ahb_write_retry(state_address(AHB_REGION_SCALE, 0, 2, 0), float_from_real(300.0));
@@ -2378,9 +2558,7 @@ module vps_tb;
         end else begin
           main_reset(16 + random_below(20));
         end
-        while (ahb_queue.size() > 0 || addr_pending || data_active) begin
-          @(negedge hclk);
-        end
+        wait_bus_idle();
         repair_state(0);
         repair_state(1);
         wait_ready();
@@ -2606,6 +2784,7 @@ module vps_tb;
       clip_ready_mode = READY_ALWAYS;
       answer_mode = ANSWER_PIECES;
       answer_delay_max = 3;
+      answer_hold = 1'b0;
       clip_outstanding = 1'b0;
       clip_beats = 0;
       clip_held = 1'b0;
@@ -2618,6 +2797,7 @@ module vps_tb;
       request_multicast = 1'b0;
       request_ctx = '0;
       request_overflow = '0;
+      request_first_time = 0.0;
       reissue_offering = 1'b0;
       reissue_wait = 0;
       piece_beat = 0;
@@ -2628,6 +2808,8 @@ module vps_tb;
       clip_requests = 0;
       main_reset_request = 0;
       main_reset_left = 0;
+      reset_effect_cycle = RESET_EFFECT;
+      reset_models_due = 1'b0;
       bus_reset_request = 0;
       bus_reset_active = 1'b0;
       bus_reset_fall = 0.0;
@@ -2638,6 +2820,8 @@ module vps_tb;
       for (int c = 0; c < 8; c++) begin
         bank_seen[c] = 1'b0;
         bank_written[c] = 1'b0;
+        bank_unsure[c] = 1'b0;
+        bank_last[c] = null;
       end
       ahb_next_id = 0;
       addr_pending = 1'b0;
