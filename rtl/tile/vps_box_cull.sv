@@ -96,6 +96,14 @@ module vps_box_cull
   assign box_max_y = max_y_q < scissor_max_y ? max_y_q : scissor_max_y;
   assign reject = all_x_positive_q || all_x_negative_q || all_y_positive_q || all_y_negative_q;
 
+  // max(a, b) > min(c, d) holds exactly when one of a and b exceeds one of c
+  // and d, so the emptiness test is four compares in parallel for each axis
+  logic empty_x;
+  logic empty_y;
+
+  assign empty_x = min_x_q > max_x_q || min_x_q > scissor_max_x || scissor_min_x > max_x_q || scissor_min_x > scissor_max_x;
+  assign empty_y = min_y_q > max_y_q || min_y_q > scissor_max_y || scissor_min_y > max_y_q || scissor_min_y > scissor_max_y;
+
   logic reject_q;
   logic clip_q;
   logic empty_q;
@@ -104,7 +112,7 @@ module vps_box_cull
     box <= {box_max_y, box_max_x, box_min_y, box_min_x};
     reject_q <= reject;
     clip_q <= any_overflow_q && !reject;
-    empty_q <= box_min_x > box_max_x || box_min_y > box_max_y;
+    empty_q <= empty_x || empty_y;
   end
 
   // the area test is ranked below every overflow, since it is meaningless on

@@ -111,12 +111,42 @@ module vps_edge_setup
     vertex0_y_q <= vertex_y;
   end
 
-  // vertex k of one edge is vertex j of the next
+  // radix-4 booth digits of a signed y, each as a magnitude of one or two and
+  // a negate flag. a digit of bits 111 negates a zero row, which adds nothing.
+  typedef struct packed {
+    logic [11:0] negate;
+    logic [11:0] two;
+    logic [11:0] one;
+  } digits_t;
+
+  function automatic digits_t booth_digits(logic [FIX_W-1:0] y);
+    logic [FIX_W:0] bits;
+    bits = {y, 1'b0};
+    for (int digit = 0; digit < 12; digit++) begin
+      booth_digits.one[digit] = bits[2*digit+1] ^ bits[2*digit];
+      booth_digits.two[digit] = (bits[2*digit+2] && !bits[2*digit+1] && !bits[2*digit])
+                             || (!bits[2*digit+2] && bits[2*digit+1] && bits[2*digit]);
+      booth_digits.negate[digit] = bits[2*digit+2];
+    end
+  endfunction
+
+  // vertex k of one edge is vertex j of the next. the digits of y are encoded
+  // here, where the operand mux leaves room, to shorten the multiply stage.
+  logic [FIX_W-1:0] j_y_next;
+  logic [FIX_W-1:0] k_y_next;
+  digits_t          j_y_digits_q;
+  digits_t          k_y_digits_q;
+
+  assign j_y_next = load_first ? vertex0_y_q : k_y_q;
+  assign k_y_next = closing_q ? vertex0_y_q : vertex_y;
+
   always_ff @(posedge operand_clk) begin
     j_x_q <= load_first ? vertex0_x_q : k_x_q;
-    j_y_q <= load_first ? vertex0_y_q : k_y_q;
+    j_y_q <= j_y_next;
     k_x_q <= closing_q ? vertex0_x_q : vertex_x;
-    k_y_q <= closing_q ? vertex0_y_q : vertex_y;
+    k_y_q <= k_y_next;
+    j_y_digits_q <= booth_digits(j_y_next);
+    k_y_digits_q <= booth_digits(k_y_next);
   end
 
   always_ff @(posedge clk) begin
@@ -144,49 +174,107 @@ module vps_edge_setup
 
   assign done_next = product_valid_q && product_edge_q == 2'd1 && !flush;
 
-  // multiply stage: y is split into a signed high half and an unsigned low half
+  // multiply stage: xj * yk - xk * yj + 128 * (a + b) modulo 2^51, left in
+  // carry-save form by two adder trees with a row for each booth digit. a
+  // negated row is ~row + 1, and its +1 sits in a row of negate flags. -xk * yj
+  // is formed as ~xk * yj + yj, and a and b enter as
+  // 128 * (yj + ~yk + xk + ~xj) + 256, the 256 as bit 7 of both flag rows.
+  logic [CONST_W-1:0] j_x_wide;
+  logic [CONST_W-1:0] k_x_inverse;
+  logic [CONST_W-1:0] jk_negate_row;
+  logic [CONST_W-1:0] kj_negate_row;
+  logic [CONST_W-1:0] jk_rows [15];
+  logic [CONST_W-1:0] kj_rows [16];
+
+  assign j_x_wide = CONST_W'($signed(j_x_q));
+  assign k_x_inverse = CONST_W'($signed(~k_x_q));
+
+  always_comb begin
+    jk_negate_row = CONST_W'(128);
+    kj_negate_row = CONST_W'(128);
+    for (int digit = 0; digit < 12; digit++) begin
+      jk_negate_row[2*digit] = k_y_digits_q.negate[digit];
+      kj_negate_row[2*digit] = j_y_digits_q.negate[digit];
+    end
+  end
+
+  for (genvar digit = 0; digit < 12; digit++) begin : g_row
+    logic [CONST_W-1:0] jk_multiple;
+    logic [CONST_W-1:0] kj_multiple;
+
+    assign jk_multiple = (j_x_wide & {CONST_W{k_y_digits_q.one[digit]}})
+                       | ((j_x_wide << 1) & {CONST_W{k_y_digits_q.two[digit]}});
+    assign kj_multiple = (k_x_inverse & {CONST_W{j_y_digits_q.one[digit]}})
+                       | ((k_x_inverse << 1) & {CONST_W{j_y_digits_q.two[digit]}});
+    assign jk_rows[digit] = (jk_multiple ^ {CONST_W{k_y_digits_q.negate[digit]}}) << (2 * digit);
+    assign kj_rows[digit] = (kj_multiple ^ {CONST_W{j_y_digits_q.negate[digit]}}) << (2 * digit);
+  end
+
+  assign jk_rows[12] = jk_negate_row;
+  assign jk_rows[13] = CONST_W'($signed(j_y_q)) << 7;
+  assign jk_rows[14] = CONST_W'($signed(~k_y_q)) << 7;
+  assign kj_rows[12] = kj_negate_row;
+  assign kj_rows[13] = CONST_W'($signed(j_y_q));
+  assign kj_rows[14] = CONST_W'($signed(k_x_q)) << 7;
+  assign kj_rows[15] = CONST_W'($signed(~j_x_q)) << 7;
+
+  logic [CONST_W-1:0] jk_sum;
+  logic [CONST_W-1:0] jk_carry;
+  logic [CONST_W-1:0] kj_sum;
+  logic [CONST_W-1:0] kj_carry;
+
+  vps_carry_save #(
+    .ROWS(15),
+    .WIDTH(CONST_W)
+  ) u_jk (
+    .rows(jk_rows),
+    .sum(jk_sum),
+    .carry(jk_carry)
+  );
+
+  vps_carry_save #(
+    .ROWS(16),
+    .WIDTH(CONST_W)
+  ) u_kj (
+    .rows(kj_rows),
+    .sum(kj_sum),
+    .carry(kj_carry)
+  );
+
   logic [SLOPE_W-1:0] slope_a;
   logic [SLOPE_W-1:0] slope_b;
-  logic [SLOPE_W:0]   slope_sum;
-  logic [35:0]        jk_high;
-  logic [35:0]        jk_low;
-  logic [35:0]        kj_high;
-  logic [35:0]        kj_low;
 
   assign slope_a = {j_y_q[FIX_W-1], j_y_q} - {k_y_q[FIX_W-1], k_y_q};
   assign slope_b = {k_x_q[FIX_W-1], k_x_q} - {j_x_q[FIX_W-1], j_x_q};
-  assign slope_sum = {slope_a[SLOPE_W-1], slope_a} + {slope_b[SLOPE_W-1], slope_b};
-  assign jk_high = 36'($signed(j_x_q) * $signed(k_y_q[23:12]));
-  assign jk_low = 36'($signed(j_x_q) * $signed({1'b0, k_y_q[11:0]}));
-  assign kj_high = 36'($signed(k_x_q) * $signed(j_y_q[23:12]));
-  assign kj_low = 36'($signed(k_x_q) * $signed({1'b0, j_y_q[11:0]}));
 
   logic [SLOPE_W-1:0] slope_a_q;
   logic [SLOPE_W-1:0] slope_b_q;
-  logic [SLOPE_W:0]   slope_sum_q;
-  logic [35:0]        jk_high_q;
-  logic [35:0]        jk_low_q;
-  logic [35:0]        kj_high_q;
-  logic [35:0]        kj_low_q;
+  logic [CONST_W-1:0] constant_rows_q [4];
 
   always_ff @(posedge product_clk) begin
     slope_a_q <= slope_a;
     slope_b_q <= slope_b;
-    slope_sum_q <= slope_sum;
-    jk_high_q <= jk_high;
-    jk_low_q <= jk_low;
-    kj_high_q <= kj_high;
-    kj_low_q <= kj_low;
+    constant_rows_q[0] <= jk_sum;
+    constant_rows_q[1] <= jk_carry;
+    constant_rows_q[2] <= kj_sum;
+    constant_rows_q[3] <= kj_carry;
   end
 
-  // constant term: xj * yk - xk * yj + 128 * (a + b), modulo 2^51
+  // constant term
+  logic [CONST_W-1:0] constant_sum;
+  logic [CONST_W-1:0] constant_carry;
   logic [CONST_W-1:0] constant_c;
 
-  assign constant_c = {{3{jk_high_q[35]}}, jk_high_q, 12'd0}
-                    - {{3{kj_high_q[35]}}, kj_high_q, 12'd0}
-                    + {{15{jk_low_q[35]}}, jk_low_q}
-                    - {{15{kj_low_q[35]}}, kj_low_q}
-                    + {{18{slope_sum_q[SLOPE_W]}}, slope_sum_q, 7'd0};
+  vps_carry_save #(
+    .ROWS(4),
+    .WIDTH(CONST_W)
+  ) u_constant (
+    .rows(constant_rows_q),
+    .sum(constant_sum),
+    .carry(constant_carry)
+  );
+
+  assign constant_c = constant_sum + constant_carry;
 
   for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : g_result
     logic [EDGE_W-1:0] edge_q;

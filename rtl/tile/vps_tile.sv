@@ -35,12 +35,13 @@ module vps_tile
 );
 
   // queue depth. a triangle is counted from its vertex 0 in the input register
-  // until its record is popped, which is 11 cycles to the token plus up to 10
-  // cycles to the pop plus one, or 22 cycles. a triangle every 3 cycles then
-  // keeps at most 8 counted. out_hold rises at a count of DEPTH - 2, and since
-  // a vertex 0 arrives at most every third cycle, none is at the pins in the
-  // cycle before the rise, so the two triangles allowed after it fit exactly.
-  // 8 counted must stay below DEPTH - 2, so DEPTH is 11.
+  // until its record is popped, which is 12 cycles to the token plus up to 10
+  // cycles to the pop plus one, or 23 cycles. a triangle every 3 cycles then
+  // keeps at most 8 counted, and 9 would need 25 cycles. out_hold rises at a
+  // count of DEPTH - 2, and since a vertex 0 arrives at most every third
+  // cycle, none is at the pins in the cycle before the rise, so the two
+  // triangles allowed after it fit exactly. 8 counted must stay below
+  // DEPTH - 2, so DEPTH is 11.
   localparam int QUEUE_DEPTH = 11;
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
@@ -142,30 +143,30 @@ module vps_tile
   end
 
   // transform pipeline tags
-  logic [4:1] stage_valid_q;
-  logic [1:0] stage_index_q [1:4];
-  logic       stage_bank_q [1:4];
+  logic [5:1] stage_valid_q;
+  logic [1:0] stage_index_q [1:5];
+  logic       stage_bank_q [1:5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
     end else begin
       stage_valid_q[1] <= vertex_valid;
-      stage_valid_q[4:2] <= flush_q ? 3'b000 : stage_valid_q[3:1];
+      stage_valid_q[5:2] <= flush_q ? 4'b0000 : stage_valid_q[4:1];
     end
   end
 
   always_ff @(posedge clk) begin
     stage_index_q[1] <= vertex_index;
     stage_bank_q[1] <= transform_bank;
-    for (int stage = 2; stage <= 4; stage++) begin
+    for (int stage = 2; stage <= 5; stage++) begin
       stage_index_q[stage] <= stage_index_q[stage-1];
       stage_bank_q[stage] <= stage_bank_q[stage-1];
     end
   end
 
   // transform units
-  logic [3:0]       transform_enable;
+  logic [4:0]       transform_enable;
   logic [FIX_W-1:0] snapped_x;
   logic [FIX_W-1:0] snapped_y;
   logic             x_overflow;
@@ -173,7 +174,7 @@ module vps_tile
   logic             x_negative;
   logic             y_negative;
 
-  assign transform_enable = {stage_valid_q[2], stage_valid_q[1], vertex_valid, in_valid};
+  assign transform_enable = {stage_valid_q[3:1], vertex_valid, in_valid};
 
   if (TRANSFORM_UNITS == 2) begin : g_transform
     vps_transform u_transform_x (
@@ -217,10 +218,10 @@ module vps_tile
     .rst_n(rst_n),
     .test_mode(test_mode),
     .flush(flush_q),
-    .vertex_valid_next(stage_valid_q[3]),
-    .vertex_index_next(stage_index_q[3]),
-    .vertex_valid(stage_valid_q[4]),
-    .vertex_index(stage_index_q[4]),
+    .vertex_valid_next(stage_valid_q[4]),
+    .vertex_index_next(stage_index_q[4]),
+    .vertex_valid(stage_valid_q[5]),
+    .vertex_index(stage_index_q[5]),
     .vertex_x(snapped_x),
     .vertex_y(snapped_y),
     .edges(edges),
@@ -237,10 +238,10 @@ module vps_tile
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .vertex_valid_next(stage_valid_q[3]),
-    .vertex_valid(stage_valid_q[4]),
-    .vertex_index(stage_index_q[4]),
-    .vertex_bank(stage_bank_q[4]),
+    .vertex_valid_next(stage_valid_q[4]),
+    .vertex_valid(stage_valid_q[5]),
+    .vertex_index(stage_index_q[5]),
+    .vertex_bank(stage_bank_q[5]),
     .pixel_x(snapped_x[FIX_W-1:8]),
     .pixel_y(snapped_y[FIX_W-1:8]),
     .x_overflow(x_overflow),
