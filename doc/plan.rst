@@ -634,7 +634,8 @@ Bounding box and cull     2,500        947
 State banks               1,000        960
 Tile queues and control   7,500        6,961 (record queue) and the rest
                                        of the tile's own logic
-Tile, flat netlist        26,000       52,901 (6,397 flip-flops)
+Tile, flat netlist        26,000       52,901 (6,397 flip-flops), 43,398 after
+                                       the timing changes of run r09
 Top's own logic           22,000       34,767 (8,722 flip-flops)
 ========================= ============ ====================================
 
@@ -644,10 +645,12 @@ entry for every triangle in the tile's pipeline, which gives eleven records of
 mostly the buffers and inverters that mapping adds for fanout. With one
 transform unit a tile would save about 6,000 cells and halve the six-viewport
 rate, below the required 1.9 records per clock, so ``TRANSFORM_UNITS`` stays at
-2. At 58% utilization the tile is about 112.5 x 112.6 um, and the top outline
-that follows from it is 287.6 x 1037.9 um (0.30 mm2). The whole block, sixteen
-placed tiles and the top, is about 1.03 million placed cells with taps,
-against the 433,000 of the first estimate.
+2. At 58% utilization the tile of run r04 was about 112.5 x 112.6 um, and the
+top outline that followed from it is 287.6 x 1037.9 um (0.30 mm2, run r06). The
+tile of run r09 has a core of 102.8 x 102.9 um, so the next top floorplan
+shrinks with it. The whole block, sixteen placed tiles and the top, was about
+1.03 million placed cells with taps in run r06, and about 0.78 million with the
+tile of run r09, against the 433,000 of the first estimate.
 
 RTL freeze
 ----------

@@ -16,9 +16,14 @@ r03   tile  placement  -158.2    -34.0      -7.3      not run  not run   6,822
 r04   tile  placement  -114.4    -22.9      -7.3      not run  not run   7,852
 r05   top   placement  -525.1    -72.6      -1.6      not run  not run   7,239
 r06   top   placement  -1109.3   -78.4      -0.1      not run  not run   7,252
+r07   tile  placement  -4.2      -0.011     -7.3      not run  not run   5,817
+r08   tile  placement  -5.1      -0.009     -7.3      not run  not run   6,752
+r09   tile  placement  +0.7      0.0        -7.3      not run  not run   6,187
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
 
 * :doc:`r01-r04-tile-placement` covers the tile's first four placements.
 * :doc:`r05-r06-top-placement` covers the top's first two placements.
+* :doc:`r07-r09-tile-timing` covers the RTL changes that closed the tile at
+  placement.

@@ -13,18 +13,18 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 <img src="runs/img/top_place_r06.png" alt="placed top, run r06" width="130">
 
 The design is **not signed off**. It is placed at both levels and not yet
-routed, and the slow-corner timing is not met.
+routed. The tile meets 909 ps at placement; the top does not yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained six-viewport workload | at least 1.9 records per clock | 2.000 | bench run `test=workload` |
-| Main clock at SS, 0.63 V, 100 C | 909 ps, WNS at placement within about -45 ps | tile -114.4 ps | r04 |
+| Main clock at SS, 0.63 V, 100 C | 909 ps, WNS at placement within about -45 ps | tile +0.7 ps | r09 |
 | | | top -1109.3 ps (scan paths), -287 ps without scan | r06 |
-| Tile size | about 26,000 cells planned | 52,901 cells at synthesis | r04 |
+| Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 43,232 placed without taps | r09 |
 | Top's own logic | about 17,000 cells estimated | 34,767 cells at synthesis | r06 |
-| Tile utilization | 58% at the start | 57.9% at floorplan, 64.5% after placement | r04 |
+| Tile utilization | 58% at the start | 57.9% at floorplan, 58.5% after placement | r09 |
 | Channels between tiles | at most 10 um | 8.37 um | r06 |
 | SLVT share over both levels | at most 32% of cells | 15.0% | r06 |
 | Static IR drop | 1% tile, 2% top | not analysed | |
