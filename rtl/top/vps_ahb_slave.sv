@@ -45,15 +45,16 @@ module vps_ahb_slave (
     end else begin
       ahb_hrdata <= '0;
       if (access_pending) begin
-        if (access_done) begin
+        // a main reset wins over an answer in the same cycle
+        if (main_down) begin
+          ahb_hresp <= 1'b1;
+          access_pending <= 1'b0;
+        end else if (access_done) begin
           ahb_hreadyout <= 1'b1;
           access_pending <= 1'b0;
           if (!access_write) begin
             ahb_hrdata <= access_read_data;
           end
-        end else if (main_down) begin
-          ahb_hresp <= 1'b1;
-          access_pending <= 1'b0;
         end
       end else if (!ahb_hreadyout) begin
         ahb_hreadyout <= 1'b1;

@@ -32,6 +32,7 @@ module vps_arbiter
   output logic                   clip_start,
   output logic [VIEWPORTS-1:0]   clip_overflow,
   output logic                   clip_error_event,
+  output logic                   piece_retired,
 
   // grants
   output logic [7:0]             north_pop,
@@ -52,7 +53,8 @@ module vps_arbiter
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
@@ -85,7 +87,7 @@ module vps_arbiter
     push_epoch_q <= push_epoch;
   end
 
-  vps_fifo #(
+  vps_head_fifo #(
     .WIDTH(ORDER_W),
     .DEPTH(ORDER_DEPTH)
   ) u_order (
@@ -96,8 +98,7 @@ module vps_arbiter
     .push_data(push_data_q),
     .pop(take),
     .head_valid(head_valid),
-    .head_data(head_data),
-    .count()
+    .head_data(head_data)
   );
 
   assign {head_mask, head_piece, head_ctx, head_bank, head_counted} = head_data;
@@ -110,7 +111,7 @@ module vps_arbiter
   for (genvar t = 0; t < VIEWPORTS; t++) begin : g_status
     logic [1:0] kind;
 
-    vps_fifo #(
+    vps_head_fifo #(
       .WIDTH(2),
       .DEPTH(ORDER_DEPTH)
     ) u_queue (
@@ -121,8 +122,7 @@ module vps_arbiter
       .push_data(token_kind[2*t +: 2]),
       .pop(take & head_mask[t]),
       .head_valid(status_valid[t]),
-      .head_data(kind),
-      .count()
+      .head_data(kind)
     );
 
     assign status_record[t] = kind == TOKEN_RECORD;
@@ -162,6 +162,7 @@ module vps_arbiter
       order_pop <= 1'b0;
       clip_start <= 1'b0;
       clip_error_event <= 1'b0;
+      piece_retired <= 1'b0;
     end else begin
       if (clear) begin
         epoch_q <= ~epoch_q;
@@ -170,6 +171,7 @@ module vps_arbiter
       order_pop <= take | clear;
       clip_start <= clear;
       clip_error_event <= drop;
+      piece_retired <= take & head_piece;
     end
   end
 

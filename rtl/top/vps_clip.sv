@@ -37,6 +37,7 @@ module vps_clip
   input  logic [31:0]          reissue_y,
   input  logic [15:0]          reissue_tag,
   input  logic                 reissue_multicast,
+  output logic                 piece_taken,
 
   // pieces to the issue unit
   output logic                 piece_valid,
@@ -55,7 +56,8 @@ module vps_clip
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
@@ -126,8 +128,10 @@ module vps_clip
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= 1'b0;
+      piece_taken <= 1'b0;
     end else begin
       outstanding_q <= outstanding_next;
+      piece_taken <= pin_transfer & reissue_first & ~reissue_empty;
     end
   end
 

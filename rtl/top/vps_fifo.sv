@@ -19,8 +19,10 @@ module vps_fifo #(
   logic [PTR_W-1:0]   read_ptr;
   logic [PTR_W-1:0]   write_ptr;
   logic [COUNT_W-1:0] count_q;
+  logic               full;
   logic               do_push;
   logic               do_pop;
+  logic [COUNT_W-1:0] count_kept;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
     if (ptr == PTR_W'(DEPTH - 1)) begin
@@ -29,8 +31,11 @@ module vps_fifo #(
     return ptr + 1'b1;
   endfunction
 
-  assign do_push = push & (count_q != COUNT_W'(DEPTH));
+  // the push comes late from pins, so it only selects between prepared values
+  assign full = count_q == COUNT_W'(DEPTH);
+  assign do_push = push & ~full;
   assign do_pop = pop & (count_q != '0);
+  assign count_kept = count_q - COUNT_W'(do_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -44,12 +49,13 @@ module vps_fifo #(
       if (do_pop) begin
         read_ptr <= advance(read_ptr);
       end
-      count_q <= count_q + COUNT_W'(do_push) - COUNT_W'(do_pop);
+      count_q <= do_push ? count_kept + 1'b1 : count_kept;
     end
   end
 
+  // a free entry is written in every cycle, and only the push makes it count
   always_ff @(posedge clk) begin
-    if (do_push) begin
+    if (!full) begin
       storage[write_ptr] <= push_data;
     end
   end

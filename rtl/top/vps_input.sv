@@ -34,7 +34,8 @@ module vps_input
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
@@ -79,16 +80,32 @@ module vps_input
 
   assign prim_ready = ready_q;
 
-  // triangles complete at the pins, counted by the same framing rule as below
+  // triangles complete at the pins, counted by the same framing rule as below.
+  // the count runs one cycle behind the pins to keep them off its adder, which
+  // only moves the boundary of a state write one triangle earlier.
+  logic       counted_transfer_q;
+  logic       counted_first_q;
   logic [1:0] pin_expect_q;
   logic [4:0] accepted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      counted_transfer_q <= 1'b0;
+    end else begin
+      counted_transfer_q <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_first_q <= prim_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pin_expect_q <= 2'd0;
       accepted_q <= 5'd0;
-    end else if (transfer) begin
-      if (prim_first) begin
+    end else if (counted_transfer_q) begin
+      if (counted_first_q) begin
         pin_expect_q <= 2'd1;
       end else if (pin_expect_q == 2'd2) begin
         pin_expect_q <= 2'd0;

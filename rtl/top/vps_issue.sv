@@ -10,15 +10,20 @@ module vps_issue
   input  logic [4:0]           tail_seq,
   input  logic [4:0]           head_seq,
   input  logic [4:0]           accepted_seq,
-  output logic [3:0]           vertex_entry,
+  output logic [REPLAY_DEPTH-1:0] vertex_select,
   output logic [1:0]           vertex_slot,
   input  logic [31:0]          vertex_x,
   input  logic [31:0]          vertex_y,
-  output logic [3:0]           field_entry,
+  output logic [REPLAY_DEPTH-1:0] field_select,
   input  logic [15:0]          field_tag,
   input  logic                 field_multicast,
   input  logic [2:0]           field_ctx,
   input  logic                 field_bank,
+  output logic [REPLAY_DEPTH-1:0] field_next_select,
+  input  logic [15:0]          field_next_tag,
+  input  logic                 field_next_multicast,
+  input  logic [2:0]           field_next_ctx,
+  input  logic                 field_next_bank,
   output logic                 bank_write,
   output logic [3:0]           bank_entry,
   output logic                 bank_value,
@@ -104,7 +109,8 @@ module vps_issue
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
@@ -120,19 +126,30 @@ module vps_issue
   logic                 drained_q;
   logic [4:0]           order_count_q;
 
-  // candidate triangle, read one cycle ahead from the replay buffer
+  // candidate triangle, read one cycle ahead from the replay buffer. both the
+  // entry that stays and the one after it are read, and the decision to
+  // advance only picks between them.
   logic [VIEWPORTS-1:0] cand_mask_q;
   logic [15:0]          cand_tag_q;
   logic                 cand_multicast_q;
   logic [2:0]           cand_ctx_q;
   logic                 cand_bank_q;
+  logic                 advance;
 
   always_ff @(posedge clk) begin
-    cand_mask_q <= select_mask(field_tag, field_multicast);
-    cand_tag_q <= field_tag;
-    cand_multicast_q <= field_multicast;
-    cand_ctx_q <= field_ctx;
-    cand_bank_q <= field_bank;
+    if (advance) begin
+      cand_mask_q <= select_mask(field_next_tag, field_next_multicast);
+      cand_tag_q <= field_next_tag;
+      cand_multicast_q <= field_next_multicast;
+      cand_ctx_q <= field_next_ctx;
+      cand_bank_q <= field_next_bank;
+    end else begin
+      cand_mask_q <= select_mask(field_tag, field_multicast);
+      cand_tag_q <= field_tag;
+      cand_multicast_q <= field_multicast;
+      cand_ctx_q <= field_ctx;
+      cand_bank_q <= field_bank;
+    end
   end
 
   // banks
@@ -147,6 +164,7 @@ module vps_issue
   load_t      load_q;
   logic       load_target_q;
 
+  logic [VIEWPORTS-1:0] hold_q;
   logic       available;
   logic       bound;
   logic       mask_zero;
@@ -168,7 +186,15 @@ module vps_issue
   // the hold of a north tile is one register old and a vertex reaches its pins one cycle
   // after the decision, so at most one triangle starts there after out_hold rises. the
   // south adds a cycle each way, which allows two, as many as the tile accepts.
-  assign hold_clear = (cand_mask_q & hold) == '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= hold;
+    end
+  end
+
+  assign hold_clear = (cand_mask_q & hold_q) == '0;
   assign order_room = order_count_q < 5'(ORDER_DEPTH);
 
   // a triangle accepted before a write landed may still use the bank that went stale
@@ -212,7 +238,7 @@ module vps_issue
   assign piece_mask = select_mask(piece_tag, piece_multicast);
   assign in_clip = mode_q == MODE_CLIP;
   assign piece_start = in_clip & piece_valid & ~piece_empty & piece_first & order_room
-                     & ((piece_mask & hold) == '0);
+                     & ((piece_mask & hold_q) == '0);
   assign piece_continue = in_clip & piece_valid & ~piece_empty & ~piece_first;
   assign piece_skip = in_clip & piece_valid & piece_empty;
   assign piece_pop = piece_start | piece_continue | piece_skip;
@@ -253,8 +279,34 @@ module vps_issue
     endcase
   end
 
-  assign field_entry = issue_next[3:0];
-  assign vertex_entry = issue_q[3:0];
+  // issue entry as a one-hot, which selects the replay entries directly
+  logic [REPLAY_DEPTH-1:0] issue_select_q;
+  logic [REPLAY_DEPTH-1:0] issue_select_next;
+  logic [REPLAY_DEPTH-1:0] head_select;
+
+  assign advance = ((mode_q == MODE_RUN) & run_go & (slot_q == 2'd2)) | (in_clip & clip_end);
+  assign head_select = REPLAY_DEPTH'(1) << head_seq[3:0];
+  assign issue_select_next = {issue_select_q[REPLAY_DEPTH-2:0], issue_select_q[REPLAY_DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_select_q <= REPLAY_DEPTH'(1);
+    end else if (advance) begin
+      issue_select_q <= issue_select_next;
+    end else if (mode_q == MODE_FLUSH) begin
+      issue_select_q <= head_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (issue_select_q == (REPLAY_DEPTH'(1) << issue_q[3:0]));
+    end
+  end
+
+  assign field_select = (mode_q == MODE_FLUSH) ? head_select : issue_select_q;
+  assign field_next_select = issue_select_next;
+  assign vertex_select = issue_select_q;
   assign vertex_slot = (mode_q == MODE_CLIP) ? request_slot : slot_q;
 
   always_ff @(posedge clk) begin

@@ -23,21 +23,28 @@ module vps_output
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
+
+  logic [1:0] valid_next;
+
+  assign valid_next = rst_n ? stage_valid : 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 2'b00;
       credit_return <= 2'b00;
     end else begin
-      rec_valid <= stage_valid;
+      rec_valid <= valid_next;
       credit_return <= rec_credit;
     end
   end
 
-  // an empty slot arrives as zero, so one extra clock clears the output after a record
+  // each slot is clocked while it loads a record and once more to return to zero.
+  // the data is masked with the valid of the same edge, because the spine slots
+  // are not reset and may still hold a record when the reset arrives.
   logic [1:0] slot_clk;
 
   for (genvar k = 0; k < 2; k++) begin : g_gate
@@ -51,11 +58,11 @@ module vps_output
   end
 
   always_ff @(posedge slot_clk[0]) begin
-    rec_data0 <= {side0, stage_slot0};
+    rec_data0 <= {side0, stage_slot0} & {REC_W{valid_next[0]}};
   end
 
   always_ff @(posedge slot_clk[1]) begin
-    rec_data1 <= {side1, stage_slot1};
+    rec_data1 <= {side1, stage_slot1} & {REC_W{valid_next[1]}};
   end
 
 endmodule

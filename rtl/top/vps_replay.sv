@@ -25,23 +25,29 @@ module vps_replay
   input  logic        clip_retire,
   output logic [4:0]  head_seq,
 
-  // vertex read port
-  input  logic [3:0]  vertex_entry,
+  // vertex read port, with the entry as a registered one-hot
+  input  logic [REPLAY_DEPTH-1:0] vertex_select,
   input  logic [1:0]  vertex_slot,
   output logic [31:0] vertex_x,
   output logic [31:0] vertex_y,
 
-  // field read port
-  input  logic [3:0]  field_entry,
+  // field read ports for the entry that stays and the one after it
+  input  logic [REPLAY_DEPTH-1:0] field_select,
   output logic [15:0] field_tag,
   output logic        field_multicast,
   output logic [2:0]  field_ctx,
-  output logic        field_bank
+  output logic        field_bank,
+  input  logic [REPLAY_DEPTH-1:0] field_next_select,
+  output logic [15:0] field_next_tag,
+  output logic        field_next_multicast,
+  output logic [2:0]  field_next_ctx,
+  output logic        field_next_bank
 );
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
@@ -110,16 +116,14 @@ module vps_replay
 
   assign head_seq = head_q;
 
-  // read ports, written as a one-hot and-or so that the 48-way vertex select stays small
-  logic [REPLAY_DEPTH-1:0] entry_select;
-  logic [2:0]              slot_select;
-  logic [REPLAY_DEPTH-1:0] field_select;
+  // read ports as one-hot and-or trees. the vertex port selects the entry
+  // first and the slot last, since the entry one-hot comes from a register and
+  // the slot is decoded in the same cycle.
+  logic [2:0]  slot_select;
+  logic [31:0] slot_x [3];
+  logic [31:0] slot_y [3];
 
   always_comb begin
-    entry_select = '0;
-    entry_select[vertex_entry] = 1'b1;
-    field_select = '0;
-    field_select[field_entry] = 1'b1;
     if (vertex_slot == 2'd1) begin
       slot_select = 3'b010;
     end else if (vertex_slot == 2'd2) begin
@@ -130,21 +134,40 @@ module vps_replay
   end
 
   always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      slot_x[s] = '0;
+      slot_y[s] = '0;
+      for (int e = 0; e < REPLAY_DEPTH; e++) begin
+        slot_x[s] = slot_x[s] | ({32{vertex_select[e]}} & x_q[e][s]);
+        slot_y[s] = slot_y[s] | ({32{vertex_select[e]}} & y_q[e][s]);
+      end
+    end
     vertex_x = '0;
     vertex_y = '0;
+    for (int s = 0; s < 3; s++) begin
+      vertex_x = vertex_x | ({32{slot_select[s]}} & slot_x[s]);
+      vertex_y = vertex_y | ({32{slot_select[s]}} & slot_y[s]);
+    end
+  end
+
+  always_comb begin
     field_tag = '0;
     field_multicast = 1'b0;
     field_ctx = '0;
     field_bank = 1'b0;
+    field_next_tag = '0;
+    field_next_multicast = 1'b0;
+    field_next_ctx = '0;
+    field_next_bank = 1'b0;
     for (int e = 0; e < REPLAY_DEPTH; e++) begin
-      for (int s = 0; s < 3; s++) begin
-        vertex_x = vertex_x | ({32{entry_select[e] & slot_select[s]}} & x_q[e][s]);
-        vertex_y = vertex_y | ({32{entry_select[e] & slot_select[s]}} & y_q[e][s]);
-      end
       field_tag = field_tag | ({16{field_select[e]}} & tag_q[e]);
       field_multicast = field_multicast | (field_select[e] & multicast_q[e]);
       field_ctx = field_ctx | ({3{field_select[e]}} & ctx_q[e]);
       field_bank = field_bank | (field_select[e] & bank_q[e]);
+      field_next_tag = field_next_tag | ({16{field_next_select[e]}} & tag_q[e]);
+      field_next_multicast = field_next_multicast | (field_next_select[e] & multicast_q[e]);
+      field_next_ctx = field_next_ctx | ({3{field_next_select[e]}} & ctx_q[e]);
+      field_next_bank = field_next_bank | (field_next_select[e] & bank_q[e]);
     end
   end
 

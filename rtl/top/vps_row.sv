@@ -15,7 +15,7 @@ module vps_row
   output logic [1:0]            token_valid,
   output logic [3:0]            token_kind,
   output logic [1:0]            token_epoch,
-  output logic [1:0]            hold_q,
+  output logic [1:0]            hold,
   output logic [SLOT_W-1:0]     merge_slot0,
   output logic [SLOT_W-1:0]     merge_slot1,
 
@@ -35,22 +35,24 @@ module vps_row
 
   logic rst_n;
 
-  always_ff @(posedge clk) begin
+  // reset tree branch, kept apart from its twins in the other units
+  (* keep *) always_ff @(posedge clk) begin
     rst_n <= reset_in;
   end
 
   assign tile_rst_n = rst_n;
 
-  // status and hold registers
+  // status registers; the hold is registered where it is used, so that its
+  // wire up the spine ends in a flop and not in the issue decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 2'b00;
-      hold_q <= 2'b00;
     end else begin
       token_valid <= tile_token_valid;
-      hold_q <= tile_hold;
     end
   end
+
+  assign hold = tile_hold;
 
   always_ff @(posedge clk) begin
     token_kind <= tile_token;
@@ -59,22 +61,35 @@ module vps_row
 
   // grant register, which pops the tiles directly
   logic [1:0] pop_q;
-  logic [1:0] emit0_q;
-  logic [1:0] emit1_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_q <= 2'b00;
-      emit0_q <= 2'b00;
-      emit1_q <= 2'b00;
     end else begin
       pop_q <= grant_pop;
-      emit0_q <= grant_emit0;
-      emit1_q <= grant_emit1;
     end
   end
 
   assign tile_pop = pop_q;
+
+  // the slot selects are copied once per quarter of the record, so that each
+  // copy drives about 90 and-or gates and the row adds one gate level before
+  // its wire to the spine. keep stops synthesis from merging the copies.
+  localparam int COPIES = 4;
+  localparam int GROUP_W = (SLOT_W + COPIES - 1) / COPIES;
+
+  logic [COPIES-1:0][1:0] emit0_q;
+  logic [COPIES-1:0][1:0] emit1_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit0_q <= '0;
+      emit1_q <= '0;
+    end else begin
+      emit0_q <= {COPIES{grant_emit0}};
+      emit1_q <= {COPIES{grant_emit1}};
+    end
+  end
 
   // slot merge
   logic [SLOT_W-1:0] left_slot;
@@ -82,7 +97,12 @@ module vps_row
 
   assign left_slot = {LEFT_INDEX, tile_data0};
   assign right_slot = {RIGHT_INDEX, tile_data1};
-  assign merge_slot0 = ({SLOT_W{emit0_q[0]}} & left_slot) | ({SLOT_W{emit0_q[1]}} & right_slot);
-  assign merge_slot1 = ({SLOT_W{emit1_q[0]}} & left_slot) | ({SLOT_W{emit1_q[1]}} & right_slot);
+
+  always_comb begin
+    for (int b = 0; b < SLOT_W; b++) begin
+      merge_slot0[b] = (emit0_q[b / GROUP_W][0] & left_slot[b]) | (emit0_q[b / GROUP_W][1] & right_slot[b]);
+      merge_slot1[b] = (emit1_q[b / GROUP_W][0] & left_slot[b]) | (emit1_q[b / GROUP_W][1] & right_slot[b]);
+    end
+  end
 
 endmodule

@@ -16,6 +16,7 @@ module vps_state_engine
   // control registers
   output logic                 control_write,
   input  logic [31:0]          control_read_data,
+  input  logic                 clip_settling,
 
   // context loads
   input  logic                 load_request,
@@ -44,6 +45,7 @@ module vps_state_engine
   logic [2:0]      op_context;
   logic            op_control;
   logic            op_state_write;
+  logic            op_ready;
   logic            op_waited_q;
   logic            op_first;
   logic            op_start;
@@ -71,11 +73,14 @@ module vps_state_engine
   assign op_control = op_region == AHB_REGION_CONTROL;
   assign op_state_write = op_write & ~op_control;
 
+  // CLIP_ERRORS is accessed only once every piece taken so far has been decided
+  assign op_ready = op_valid & ~(op_control & (op_address[9:2] == AHB_CLIP_ERRORS[9:2]) & clip_settling);
+
   // arbitration: a load goes first, except over a waiting write to its own context
   // and over an access that has already waited for one load
-  assign op_first = op_valid & (op_waited_q | (op_state_write & (op_context == load_context_q)));
+  assign op_first = op_ready & (op_waited_q | (op_state_write & (op_context == load_context_q)));
   assign load_start = (state_q == ENGINE_IDLE) & load_pending_q & ~op_first;
-  assign op_start = (state_q == ENGINE_IDLE) & op_valid & ~load_start;
+  assign op_start = (state_q == ENGINE_IDLE) & op_ready & ~load_start;
 
   always_comb begin
     state_next = state_q;
@@ -144,7 +149,7 @@ module vps_state_engine
     end else begin
       if (op_start) begin
         op_waited_q <= 1'b0;
-      end else if (load_issue & op_valid) begin
+      end else if (load_issue & op_ready) begin
         op_waited_q <= 1'b1;
       end
       load_pending_q <= (load_pending_q & ~load_start) | load_request;

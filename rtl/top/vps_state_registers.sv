@@ -4,14 +4,20 @@ module vps_state_registers
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clip_error_event,
+  input  logic        piece_taken,
+  input  logic        piece_retired,
   input  logic        frame_error_event,
   input  logic [15:0] bank_status,
   input  logic [9:2]  address,
   input  logic        write,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  output logic        clip_settling
 );
 
   logic        clip_event_q;
+  logic        taken_q;
+  logic        retired_q;
+  logic [5:0]  pieces_q;
   logic        frame_event_q;
   logic [15:0] bank_status_q;
   logic [15:0] clip_count_q;
@@ -24,9 +30,13 @@ module vps_state_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clip_event_q <= 1'b0;
+      taken_q <= 1'b0;
+      retired_q <= 1'b0;
       frame_event_q <= 1'b0;
     end else begin
       clip_event_q <= clip_error_event;
+      taken_q <= piece_taken;
+      retired_q <= piece_retired;
       frame_event_q <= frame_error_event;
     end
   end
@@ -38,6 +48,19 @@ module vps_state_registers
   assign select_clip = address == AHB_CLIP_ERRORS[9:2];
   assign select_frame = address == AHB_FRAME_ERRORS[9:2];
   assign select_bank = address == AHB_BANK_STATUS[9:2];
+
+  // pieces taken at the reissue pins and not yet decided. a dropped piece is
+  // counted in the edge in which it leaves this count, so an access to
+  // CLIP_ERRORS that waits for zero sees every piece taken before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pieces_q <= '0;
+    end else begin
+      pieces_q <= pieces_q + {5'd0, taken_q} - {5'd0, retired_q};
+    end
+  end
+
+  assign clip_settling = (pieces_q != '0) | taken_q;
 
   // saturating counters; a write clears, and wins over an event in the same cycle
   always_ff @(posedge clk) begin

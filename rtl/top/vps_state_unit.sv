@@ -38,12 +38,16 @@ module vps_state_unit
 
   // status
   input  logic                 clip_error_event,
+  input  logic                 piece_taken,
+  input  logic                 piece_retired,
   input  logic                 frame_error_event,
   input  logic [15:0]          bank_status
 );
 
   logic        state_rst_n;
   logic        ahb_rst_n;
+  logic        main_seen_n;
+  logic        bridge_down;
   logic        main_down;
   logic        access_pending;
   logic [11:2] access_address;
@@ -58,6 +62,7 @@ module vps_state_unit
   logic [31:0] op_read_data;
   logic        control_write;
   logic [31:0] control_read_data;
+  logic        clip_settling;
   logic        unused_ahb;
 
   // every beat is an independent access
@@ -70,9 +75,21 @@ module vps_state_unit
     .sync_out(main_rst_n)
   );
 
-  always_ff @(posedge clk) begin
+  // kept apart from the root of the spine's reset tree, which has the same input
+  (* keep *) always_ff @(posedge clk) begin
     state_rst_n <= main_rst_n;
   end
+
+  // two stages, so that the slave refuses within four hclk cycles of the fall of
+  // rst_n even when the first stage resolves late. the bridge keeps the slow
+  // view, which releases only after the main domain has left its reset.
+  vps_sync #(.STAGES(2)) u_main_reset_view (
+    .clk(hclk),
+    .async_in(rst_n),
+    .sync_out(main_seen_n)
+  );
+
+  assign main_down = ~main_seen_n | bridge_down;
 
   vps_sync #(.STAGES(3)) u_ahb_reset_sync (
     .clk(hclk),
@@ -109,7 +126,7 @@ module vps_state_unit
     .send_data(ahb_hwdata),
     .answer(access_done),
     .answer_data(access_read_data),
-    .main_down(main_down),
+    .main_down(bridge_down),
     .clk(clk),
     .main_rst_n(state_rst_n),
     .op_valid(op_valid),
@@ -132,6 +149,7 @@ module vps_state_unit
     .op_read_data(op_read_data),
     .control_write(control_write),
     .control_read_data(control_read_data),
+    .clip_settling(clip_settling),
     .load_request(load_request),
     .load_context(load_context),
     .load_bank(load_bank),
@@ -147,11 +165,14 @@ module vps_state_unit
     .clk(clk),
     .rst_n(state_rst_n),
     .clip_error_event(clip_error_event),
+    .piece_taken(piece_taken),
+    .piece_retired(piece_retired),
     .frame_error_event(frame_error_event),
     .bank_status(bank_status),
     .address(op_address[9:2]),
     .write(control_write),
-    .read_data(control_read_data)
+    .read_data(control_read_data),
+    .clip_settling(clip_settling)
   );
 
 endmodule

@@ -94,6 +94,8 @@ module vps_top
   logic                 write_landed;
   logic [2:0]           write_context;
   logic                 clip_error_event;
+  logic                 piece_taken;
+  logic                 piece_retired;
   logic                 frame_error_event;
   logic [15:0]          bank_status;
 
@@ -127,6 +129,8 @@ module vps_top
     .write_landed(write_landed),
     .write_context(write_context),
     .clip_error_event(clip_error_event),
+    .piece_taken(piece_taken),
+    .piece_retired(piece_retired),
     .frame_error_event(frame_error_event),
     .bank_status(bank_status)
   );
@@ -178,15 +182,20 @@ module vps_top
   logic        retire_counted;
   logic        retire_bank;
   logic        clip_retire;
-  logic [3:0]  vertex_entry;
+  logic [REPLAY_DEPTH-1:0] vertex_select;
   logic [1:0]  vertex_slot;
   logic [31:0] vertex_x;
   logic [31:0] vertex_y;
-  logic [3:0]  field_entry;
+  logic [REPLAY_DEPTH-1:0] field_select;
   logic [15:0] field_tag;
   logic        field_multicast;
   logic [2:0]  field_ctx;
   logic        field_bank;
+  logic [REPLAY_DEPTH-1:0] field_next_select;
+  logic [15:0] field_next_tag;
+  logic        field_next_multicast;
+  logic [2:0]  field_next_ctx;
+  logic        field_next_bank;
 
   vps_replay u_replay (
     .clk(clk),
@@ -206,15 +215,20 @@ module vps_top
     .retire(retire_valid & retire_triangle),
     .clip_retire(clip_retire),
     .head_seq(head_seq),
-    .vertex_entry(vertex_entry),
+    .vertex_select(vertex_select),
     .vertex_slot(vertex_slot),
     .vertex_x(vertex_x),
     .vertex_y(vertex_y),
-    .field_entry(field_entry),
+    .field_select(field_select),
     .field_tag(field_tag),
     .field_multicast(field_multicast),
     .field_ctx(field_ctx),
-    .field_bank(field_bank)
+    .field_bank(field_bank),
+    .field_next_select(field_next_select),
+    .field_next_tag(field_next_tag),
+    .field_next_multicast(field_next_multicast),
+    .field_next_ctx(field_next_ctx),
+    .field_next_bank(field_next_bank)
   );
 
   // issue unit and broadcast root
@@ -262,15 +276,20 @@ module vps_top
     .tail_seq(tail_seq),
     .head_seq(head_seq),
     .accepted_seq(accepted_seq),
-    .vertex_entry(vertex_entry),
+    .vertex_select(vertex_select),
     .vertex_slot(vertex_slot),
     .vertex_x(vertex_x),
     .vertex_y(vertex_y),
-    .field_entry(field_entry),
+    .field_select(field_select),
     .field_tag(field_tag),
     .field_multicast(field_multicast),
     .field_ctx(field_ctx),
     .field_bank(field_bank),
+    .field_next_select(field_next_select),
+    .field_next_tag(field_next_tag),
+    .field_next_multicast(field_next_multicast),
+    .field_next_ctx(field_next_ctx),
+    .field_next_bank(field_next_bank),
     .bank_write(bank_write),
     .bank_entry(bank_entry),
     .bank_value(bank_value),
@@ -354,6 +373,7 @@ module vps_top
     .reissue_y(reissue_y),
     .reissue_tag(reissue_tag),
     .reissue_multicast(reissue_multicast),
+    .piece_taken(piece_taken),
     .piece_valid(piece_valid),
     .piece_first(piece_first),
     .piece_last(piece_last),
@@ -448,6 +468,7 @@ module vps_top
     .clip_start(clip_start),
     .clip_overflow(clip_overflow_mask),
     .clip_error_event(clip_error_event),
+    .piece_retired(piece_retired),
     .north_pop(north_pop),
     .north_emit0(north_emit0),
     .north_emit1(north_emit1),
@@ -494,7 +515,7 @@ module vps_top
       .token_valid(token_valid[2*r +: 2]),
       .token_kind(token_kind[4*r +: 4]),
       .token_epoch(token_epoch[2*r +: 2]),
-      .hold_q(row_hold[2*r +: 2]),
+      .hold(row_hold[2*r +: 2]),
       .merge_slot0(row_slot0[r]),
       .merge_slot1(row_slot1[r]),
       .tile_rst_n(row_rst_n[r]),
