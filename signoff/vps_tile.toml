@@ -48,3 +48,8 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[extra_bench]]
+top = "vps_tile_tb"
+files = ["model/vps_model_pkg.sv", "tb/tile/vps_tile_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=numbers", "+test=flush", "+test=hold"]

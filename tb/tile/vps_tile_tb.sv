@@ -32,7 +32,8 @@ module vps_tile_tb;
   localparam int SHAPE_RAW = 5;
   localparam int SHAPE_SPECIAL = 6;
   localparam int SHAPE_SLIVER = 7;
-  localparam int SHAPES = 8;
+  localparam int SHAPE_TINY = 8;
+  localparam int SHAPES = 9;
 
   typedef struct {
     logic [1:0]            kind;
@@ -181,9 +182,23 @@ module vps_tile_tb;
   endfunction
 
   // viewport state for one axis
+  int tie_states = 0;
+  int tie_percent = 10;
+
   function automatic void state_axis(output logic [31:0] scale, output logic [31:0] offset);
     logic [31:0] bits;
     bits = rnd();
+    if (chance(tie_states)) begin
+      scale = make_float(bits[31], range(-16, 16), chance(70) ? 23'd0 : {bits[22:20], 20'd0});
+      case (range(0, 3))
+        0: offset = make_float(bits[30], range(-126, -10), 23'(rnd()));
+        1: offset = float_from_real(real'(range(-2097152, 2097151)) / 512.0);
+        2: offset = float_from_real(real'(range(-2097152, 2097151)) / 512.0 +
+                                    (bits[29] ? -1.0 : 1.0) * 2.0 ** real'(range(-40, -10)));
+        default: offset = {bits[29], 31'd0};
+      endcase
+      return;
+    end
     case (range(0, 19))
       0, 1, 2, 3, 4: scale = float_from_real((bits[31] ? -1.0 : 1.0) * (0.25 + 3.75 * uniform()) *
                                              real'(1 << range(0, 11)));
@@ -191,7 +206,11 @@ module vps_tile_tb;
       9, 10, 11, 12, 13: scale = make_float(bits[31], range(-20, 20), 23'd0);
       14, 15: scale = make_float(bits[31], range(-20, 20), {bits[22:21], 21'd0});
       16: scale = make_float(bits[31], range(-126, 127), 23'(rnd()));
-      17: scale = 32'h3F800000;
+      17: case (range(0, 2))
+        0: scale = make_float(bits[31], range(-126, -117), 23'(rnd()));
+        1: scale = make_float(bits[31], range(110, 127), 23'(rnd()));
+        default: scale = make_float(bits[31], (1 << range(0, 7)) - 127, 23'(rnd()));
+      endcase
       default: scale = chance(70) ? special_float() : {bits[31], 8'h00, bits[22:0]};
     endcase
     bits = rnd();
@@ -255,6 +274,21 @@ module vps_tile_tb;
     return state;
   endfunction
 
+  // a state in which most triangles make a record
+  function automatic logic [STATE_W-1:0] plain_state(int bank);
+    logic [STATE_W-1:0] state;
+    state = '0;
+    for (int axis = 0; axis < 2; axis++) begin
+      state[STATE_SCALE_X_LSB + 32 * axis +: 32] =
+        float_from_real((chance(50) ? -1.0 : 1.0) * (0.5 + 3.5 * uniform()) * real'(1 << range(0, 8)));
+      state[STATE_OFFSET_X_LSB + 32 * axis +: 32] = float_from_real(40000.0 * uniform() - 20000.0);
+      bank_center[bank][axis] = 40000.0 * uniform() - 20000.0;
+    end
+    bank_radius[bank] = 2.0 ** (real'(range(0, 80)) / 10.0);
+    state[STATE_SCISSOR_LSB +: 64] = {16'sd32767, 16'sd32767, -16'sd32768, -16'sd32768};
+    return state;
+  endfunction
+
   // vertex coordinates aimed at a pixel position
   function automatic logic [31:0] aim(real pixel, logic [31:0] scale, logic [31:0] offset);
     real divisor;
@@ -298,7 +332,7 @@ module vps_tile_tb;
   int shape_count[SHAPES];
 
   function automatic void set_shapes(int normal, int grid, int zero, int power, int limit, int raw,
-                                     int special, int sliver);
+                                     int special, int sliver, int tiny = 6);
     shape_weight[SHAPE_NORMAL] = normal;
     shape_weight[SHAPE_GRID] = grid;
     shape_weight[SHAPE_ZERO] = zero;
@@ -307,6 +341,7 @@ module vps_tile_tb;
     shape_weight[SHAPE_RAW] = raw;
     shape_weight[SHAPE_SPECIAL] = special;
     shape_weight[SHAPE_SLIVER] = sliver;
+    shape_weight[SHAPE_TINY] = tiny;
     shape_total = 0;
     for (int i = 0; i < SHAPES; i++) begin
       shape_total += shape_weight[i];
@@ -403,10 +438,10 @@ module vps_tile_tb;
         end
         for (int v = 0; v < 3; v++) begin
           pixel = real'(grid[0][v]) / 256.0;
-          if (chance(10)) pixel += 1.0 / 512.0;
+          if (chance(tie_percent)) pixel += 1.0 / 512.0;
           result.x[v] = aim(pixel, scale[0], offset[0]);
           pixel = real'(grid[1][v]) / 256.0;
-          if (chance(10)) pixel += 1.0 / 512.0;
+          if (chance(tie_percent)) pixel += 1.0 / 512.0;
           result.y[v] = aim(pixel, scale[1], offset[1]);
         end
         if (shape == SHAPE_ZERO && chance(30)) begin
@@ -429,6 +464,24 @@ module vps_tile_tb;
           result.x[v] = aim(pixel, scale[0], offset[0]);
           pixel = chance(60) ? limit_pixel() : bank_center[bank][1] + radius * (2.0 * uniform() - 1.0);
           result.y[v] = aim(pixel, scale[1], offset[1]);
+        end
+      end
+
+      SHAPE_TINY: begin
+        for (int v = 0; v < 3; v++) begin
+          for (int a = 0; a < 2; a++) begin
+            case (range(0, 3))
+              0: pixel = 8.0 * uniform() - 4.0;
+              1: pixel = 0.0;
+              default: pixel = (chance(50) ? -1.0 : 1.0) * (1.0 + uniform()) * 2.0 ** real'(range(-150, -2));
+            endcase
+            if (a == 0) result.x[v] = aim(pixel, scale[0], offset[0]);
+            else result.y[v] = aim(pixel, scale[1], offset[1]);
+            if (chance(10)) begin
+              if (a == 0) result.x[v] = {rnd() % 2 == 1, 31'd0};
+              else result.y[v] = {rnd() % 2 == 1, 31'd0};
+            end
+          end
         end
       end
 
@@ -500,6 +553,7 @@ module vps_tile_tb;
 
   // triangle in progress
   logic      tri_active = 1'b0;
+  logic      tri_orphan = 1'b0;
   triangle_t tri_now;
   int        tri_index = 0;
   int        tri_wait = 0;
@@ -607,7 +661,7 @@ module vps_tile_tb;
   endtask
 
   function automatic logic bank_usable(int bank);
-    return bank_valid[bank] && cycle >= bank_ready[bank];
+    return bank_valid[bank] && cycle >= bank_ready[bank] && !(writes.size() > 0 && writes[0].bank == bank);
   endfunction
 
   function automatic int choose_bank();
@@ -646,7 +700,8 @@ module vps_tile_tb;
     tri_index++;
     if (tri_index == 3) begin
       tri_active = 1'b0;
-      tri_just_done = 1'b1;
+      tri_just_done = !tri_orphan;
+      tri_orphan = 1'b0;
     end else begin
       tri_wait = chance(gap_percent) ? range(1, gap_max) : 0;
     end
@@ -681,6 +736,7 @@ module vps_tile_tb;
     entry.kind = kind_of(decision);
     entry.record = record;
     entry.bank = bank[0];
+    if (pending.size() == 0) last_token = cycle;
     pending.push_back(entry);
     inflight[bank]++;
     tri_now = candidate;
@@ -700,7 +756,9 @@ module vps_tile_tb;
     popped_queue.delete();
     inflight[0] = 0;
     inflight[1] = 0;
-    tri_active = 1'b0;
+    // the rest of a cut triangle may still trail in, and belongs to the old epoch
+    tri_orphan = tri_active && chance(50);
+    tri_active = tri_orphan;
     bank_block_until = cycle + FLUSH_BLOCK_CYCLES;
   endtask
 
@@ -803,8 +861,11 @@ module vps_tile_tb;
   task automatic drain();
     int limit;
     int feed_before;
+    int cfg_before;
     feed_before = feed;
+    cfg_before = cfg_percent;
     feed = 0;
+    cfg_percent = 0;
     flush_percent = 0;
     pop_policy = POP_EAGER;
     limit = cycle + 2000;
@@ -814,10 +875,12 @@ module vps_tile_tb;
     end
     if (cycle >= limit) fail("tile did not drain");
     feed = feed_before;
+    cfg_percent = cfg_before;
   endtask
 
   task automatic apply_reset(int cycles);
     reset_left = cycles;
+    step();
     pending.delete();
     stale.delete();
     popped_queue.delete();
@@ -851,6 +914,11 @@ module vps_tile_tb;
   // withhold pops until out_hold rises and the allowed extra triangles are in
   task automatic fill_to_hold(int extra);
     int limit;
+    writes.push_back('{0, plain_state(0)});
+    writes.push_back('{1, plain_state(1)});
+    while (writes.size() > 0) step();
+    cfg_percent = 0;
+    set_shapes(100, 0, 0, 0, 0, 0, 0, 0);
     forced_extra = extra;
     pop_policy = POP_NONE;
     feed = 1;
@@ -862,9 +930,10 @@ module vps_tile_tb;
     forced_extra = -1;
     drain();
     feed = 1;
+    set_shapes(30, 20, 10, 8, 8, 6, 8, 6);
   endtask
 
-  // worked cases from the interface specification, section Numbers
+  // ties and range limits under a fixed unit scale
   task automatic directed_numbers();
     logic [STATE_W-1:0] state;
     triangle_t item;
@@ -892,6 +961,95 @@ module vps_tile_tb;
     drain();
   endtask
 
+  task automatic send_directed(int bank, logic [STATE_W-1:0] state, triangle_t item);
+    writes.push_back('{bank, state});
+    while (writes.size() > 0) step();
+    item.bank = bank;
+    directed.push_back(item);
+  endtask
+
+  // a tie on one term and a term far below the rounding point on the other
+  task automatic sweep_rounding();
+    logic [STATE_W-1:0] state;
+    triangle_t item;
+    triple_t coords[2];
+    real tie[3];
+    real tiny;
+    real divisor;
+    int bank;
+    bank = 0;
+    for (int exponent = -1; exponent >= -160; exponent--) begin
+      for (int arrangement = 0; arrangement < 3; arrangement++) begin
+        state = '0;
+        state[STATE_SCISSOR_LSB +: 64] = {16'sd32767, 16'sd32767, -16'sd32768, -16'sd32768};
+        for (int axis = 0; axis < 2; axis++) begin
+          tiny = (chance(50) ? -1.0 : 1.0) * (1.0 + uniform()) * 2.0 ** real'(exponent);
+          for (int v = 0; v < 3; v++) begin
+            tie[v] = (real'(2 * range(-4000, 4000) + 1) + (v == axis + 1 ? 4096.0 : 0.0)) / 512.0;
+          end
+          case (arrangement)
+            0: begin
+              divisor = 2.0 ** real'(range(-5, 5));
+              state[STATE_SCALE_X_LSB + 32 * axis +: 32] = float_from_real(divisor);
+              state[STATE_OFFSET_X_LSB + 32 * axis +: 32] = float_from_real(tiny);
+              for (int v = 0; v < 3; v++) coords[axis][v] = float_from_real(tie[v] / divisor);
+            end
+            1: begin
+              divisor = 2.0 ** real'(exponent / 2);
+              state[STATE_SCALE_X_LSB + 32 * axis +: 32] = float_from_real(divisor);
+              state[STATE_OFFSET_X_LSB + 32 * axis +: 32] = float_from_real(tie[0]);
+              coords[axis][0] = float_from_real(tiny / divisor);
+              for (int v = 1; v < 3; v++) coords[axis][v] = float_from_real((tie[v] - tie[0]) / divisor);
+            end
+            default: begin
+              divisor = 2.0 ** real'(exponent / 2);
+              state[STATE_SCALE_X_LSB + 32 * axis +: 32] = float_from_real(divisor);
+              state[STATE_OFFSET_X_LSB + 32 * axis +: 32] = float_from_real(chance(50) ? 1.0 / 512.0 : -1.0 / 512.0);
+              coords[axis][0] = float_from_real(tiny / divisor);
+              for (int v = 1; v < 3; v++) coords[axis][v] = float_from_real((tie[v] - tie[0]) / divisor);
+            end
+          endcase
+        end
+        item.x = coords[0];
+        item.y = coords[1];
+        send_directed(bank, state, item);
+        bank = 1 - bank;
+      end
+    end
+    while (directed.size() > 0) step();
+  endtask
+
+  // every exponent of the scale, with vertices kept inside the range
+  task automatic sweep_exponents();
+    logic [STATE_W-1:0] state;
+    triangle_t item;
+    triple_t coords[2];
+    real divisor;
+    real bias;
+    int bank;
+    bank = 0;
+    for (int index = 2; index < 510; index++) begin
+      state = '0;
+      state[STATE_SCISSOR_LSB +: 64] = {16'sd32767, 16'sd32767, -16'sd32768, -16'sd32768};
+      for (int axis = 0; axis < 2; axis++) begin
+        // one axis takes the swept exponent while the other keeps a unit scale
+        state[STATE_SCALE_X_LSB + 32 * axis +: 32] =
+          make_float(rnd() % 2 == 1, (axis == index % 2 ? index / 2 : 127) - 127, 23'(rnd()));
+        bias = real'(range(-25600, 25600)) / 256.0;
+        state[STATE_OFFSET_X_LSB + 32 * axis +: 32] = float_from_real(bias);
+        divisor = real_from_float(state[STATE_SCALE_X_LSB + 32 * axis +: 32]);
+        for (int v = 0; v < 3; v++) begin
+          coords[axis][v] = float_from_real(((v == axis + 1 ? 0.75 : 0.0) + 0.25 * uniform()) / divisor);
+        end
+      end
+      item.x = coords[0];
+      item.y = coords[1];
+      send_directed(bank, state, item);
+      bank = 1 - bank;
+    end
+    while (directed.size() > 0) step();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -911,17 +1069,24 @@ module vps_tile_tb;
     case (test_name)
       "numbers": begin
         directed_numbers();
+        sweep_rounding();
+        sweep_exponents();
+        drain();
         pop_policy = POP_EAGER;
         cfg_percent = 12;
         cfg_gap = 1;
         bank_policy = BANK_RANDOM;
-        set_shapes(40, 25, 8, 8, 10, 10, 6, 6);
-        run(60000);
+        for (int segment = 0; segment < 40; segment++) begin
+          tie_states = segment % 2 == 0 ? 0 : 60;
+          tie_percent = segment % 2 == 0 ? 10 : 40;
+          set_shapes(40, 25, 8, 8, 10, 10, 6, 6);
+          run(6000);
+        end
         drain();
       end
 
       "flush": begin
-        for (int segment = 0; segment < 60; segment++) begin
+        for (int segment = 0; segment < 150; segment++) begin
           randomize_knobs();
           flush_mode = range(0, 2);
           flush_percent = 0;
@@ -944,7 +1109,7 @@ module vps_tile_tb;
       end
 
       "hold": begin
-        for (int segment = 0; segment < 24; segment++) begin
+        for (int segment = 0; segment < 48; segment++) begin
           randomize_knobs();
           gap_percent = chance(50) ? 0 : range(5, 30);
           set_shapes(60, 20, 4, 4, 2, 2, 4, 4);
@@ -966,8 +1131,9 @@ module vps_tile_tb;
       end
 
       default: begin
-        for (int segment = 0; segment < 40; segment++) begin
+        for (int segment = 0; segment < 100; segment++) begin
           randomize_knobs();
+          tie_states = chance(30) ? 50 : 0;
           flush_percent = chance(30) ? 1 : 0;
           flush_mode = range(0, 2);
           run(range(200, 900));
