@@ -29,7 +29,8 @@ routed. The tile meets 909 ps at placement; the top does not yet.
 | SLVT share over both levels | at most 32% of cells | 15.0% | r06 |
 | Static IR drop | 1% tile, 2% top | not analysed | |
 | Protocol models | no error | both pass (3.0 and 2.3 million states) | `make model` |
-| Mutants | 26 of 30, 14 of 20 in control | see `tb/pending` and the closing CI log | CI |
+| Mutants, top | 26 of 30, 14 of 20 in control | pass | CI (`make ci`) |
+| Mutants, tile | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | CI (`make ci`) |
 | SIGNOFF PASS at every level | required | not run in full | |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
@@ -86,6 +87,6 @@ pins the thread count, so a run repeats exactly.
 
 ## Open items
 
-The open items stand in `signoff/pending` and `tb/pending`. Routing, clock
+The open items stand in `signoff/pending`. Routing, clock
 trees, scan-chain flushing, IR drop, GDS, the hand-off views and the full
 sign-off run come next.
