@@ -29,7 +29,7 @@ routed. The tile meets 909 ps at placement; the top does not yet.
 | SLVT share over both levels | at most 32% of cells | 15.0% | r06 |
 | Static IR drop | 1% tile, 2% top | not analysed | |
 | Protocol models | no error | both pass (3.0 and 2.3 million states) | `make model` |
-| Mutants, top | 26 of 30, 14 of 20 in control | pass | CI (`make ci`) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (`make ci`) |
 | Mutants, tile | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | CI (`make ci`) |
 | SIGNOFF PASS at every level | required | not run in full | |
 
@@ -76,7 +76,7 @@ pins the thread count, so a run repeats exactly.
 |---|---|
 | `rtl/` | SystemVerilog: `vps_pkg.sv`, wrappers in `lib/`, the tile in `tile/`, the top in `top/` |
 | `model/` | the bit-exact reference model, the SRAM model and the Murphi models |
-| `tb/` | the self-checking testbench and `tb/pending` |
+| `tb/` | the self-checking top-level testbench and the tile-level bench in `tb/tile/` |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/`, `mk/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and locked limits |
