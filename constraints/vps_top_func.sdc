@@ -75,11 +75,23 @@ set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
 # test pins
 # in this mode they only have to settle within half the period
 set test_delay [expr {0.50 * $clk_period}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# scan chain 64 holds the hclk flops, so its pins count from hclk
+set ahb_chain 64
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outputs {}
+for {set chain 0} {$chain < $ahb_chain} {incr chain} {
+  lappend test_inputs [get_ports "scan_in\[$chain\]"]
+  lappend test_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max $test_delay $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $test_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $test_delay $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+set ahb_test_delay [expr {0.50 * $hclk_period}]
+set_input_delay {*}$ahb_outside -max $ahb_test_delay [get_ports "scan_in\[$ahb_chain\]"]
+set_input_delay {*}$ahb_outside -min 0 [get_ports "scan_in\[$ahb_chain\]"]
+set_output_delay {*}$ahb_outside -max $ahb_test_delay [get_ports "scan_out\[$ahb_chain\]"]
+set_output_delay {*}$ahb_outside -min 0 [get_ports "scan_out\[$ahb_chain\]"]
 
 # main reset
 # rst_n is asynchronous and synchronized inside in each domain, so its paths to

@@ -32,10 +32,18 @@ set ahb_outside [at_mean_arrival hclk]
 # every port
 # the tester drives and samples each pin in the middle of its period
 set tester_delay [expr {0.50 * $clk_period}]
-set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
-set ahb_outputs [get_ports -filter "direction == output" {ahb_*}]
-set main_inputs [get_ports -filter "direction == input" {prim_* rec_* clip_* reissue_* scan_* test_mode rst_n}]
-set main_outputs [get_ports -filter "direction == output" {prim_* rec_* clip_* reissue_* scan_*}]
+# scan chain 64 holds the hclk flops, every other chain the clk flops
+set ahb_chain 64
+set main_scan_inputs {}
+set main_scan_outputs {}
+for {set chain 0} {$chain < $ahb_chain} {incr chain} {
+  lappend main_scan_inputs "scan_in\[$chain\]"
+  lappend main_scan_outputs "scan_out\[$chain\]"
+}
+set ahb_inputs [concat [get_ports -filter "direction == input" {ahb_* hresetn}] [get_ports "scan_in\[$ahb_chain\]"]]
+set ahb_outputs [concat [get_ports -filter "direction == output" {ahb_*}] [get_ports "scan_out\[$ahb_chain\]"]]
+set main_inputs [concat [get_ports -filter "direction == input" {prim_* rec_* clip_* reissue_* scan_en test_mode rst_n}] [get_ports $main_scan_inputs]]
+set main_outputs [concat [get_ports -filter "direction == output" {prim_* rec_* clip_* reissue_*}] [get_ports $main_scan_outputs]]
 set_input_delay {*}$outside -max $tester_delay $main_inputs
 set_input_delay {*}$outside -min 0 $main_inputs
 set_output_delay {*}$outside -max $tester_delay $main_outputs

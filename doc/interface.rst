@@ -32,8 +32,8 @@ hclk           in    AHB-Lite clock, 500 MHz, asynchronous to ``clk``
 hresetn        in    AHB-Lite reset, released on a rising edge of ``hclk``
 scan_en        in    scan shift enable
 test_mode      in    opens every clock gate and holds the test configuration
-scan_in[63:0]  in    scan chain inputs
-scan_out[63:0] out   scan chain outputs
+scan_in[64:0]  in    scan chain inputs, chain 64 on ``hclk``
+scan_out[64:0] out   scan chain outputs, chain 64 on ``hclk``
 ============== ===== ======================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.

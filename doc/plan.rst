@@ -446,8 +446,10 @@ Scan
 
 Every flip-flop is on a scan chain, and each chain stays within one clock
 domain. The tile has four chains, stitched by location after global placement
-in a serpentine that starts and ends at the pin edge. The top has 64 chains,
-one for each tile chain. Top chain k runs from its ``scan_in`` pin through a
+in a serpentine that starts and ends at the pin edge. The top has 65 chains.
+Chains 0 to 63 are on ``clk``, one for each tile chain, and chain 64 holds the
+105 flops of the ``hclk`` domain, linked from its ``scan_in`` pin by nearest
+neighbour. Top chain k below 64 runs from its ``scan_in`` pin through a
 short run of the top's own flops near the north edge, a lockup latch, chain
 k mod 4 of tile k/4, another lockup latch and the top's flops back to its
 ``scan_out`` pin, so that every link is short and both ends sit near their

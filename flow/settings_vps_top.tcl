@@ -41,10 +41,11 @@ set sram_band_height 49.68
 # and M6 at half use.
 set south_band_height 21.6
 
-# The arbiter fence spans the spine and is as tall as its cells need at 35%
-# utilization. Timing-driven placement adds about a sixth to the area, and
-# the global placer needs the region's density below that of the design.
-set arbiter_fence_utilization 0.35
+# The arbiter fence spans the spine and is as tall as its cells need at 25%
+# utilization. Timing-driven placement adds about a sixth to the area, the
+# global placer needs the region's density below that of the design, and at
+# 35% global routing overflowed in the fence (run r16).
+set arbiter_fence_utilization 0.25
 
 # rows are cut this far from a macro, which also clears the channels of rows
 set macro_halo {2.16 3.24}
@@ -85,6 +86,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # placement
 set place_density 0.45
 set slvt_share_limit 0.32
+set slew_margin 10
 
 # scan: flops are shared out among the lanes in bins of this height, and the
 # lockup latch holds the launching side through the low phase of its clock
@@ -107,9 +109,10 @@ set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 # Each tile's clock pin hangs on the tree where the clock arrives early by the
 # insertion delay that the tile's view gives its clk pin. A view written from
 # the placed tile has no tree, and its clk pin carries the delay of the bare
-# clock net (1,094 ps), so such a view counts as none. A tap is chosen with
-# its wire to the tile priced at what the repaired wires took in a first tree,
-# and the wire is then cut into buffered lengths.
-set tile_view_has_tree 0
+# clock net (1,094 ps), so such a view counts as none; the routed tile's views
+# have a tree. A tap is chosen with its wire to the tile priced at what the
+# repaired wires took in a first tree, and the wire is then cut into buffered
+# lengths.
+set tile_view_has_tree 1
 set clock_wire_delay 0.6
 set clock_wire_length 60

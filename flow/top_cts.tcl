@@ -49,22 +49,15 @@ proc join_fence {} {
 # on M5 and up.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# The SRAMs and the tiles leave the tree while it is built. The builder puts
-# every macro and clock gate on one tree of its own, balanced to the tiles'
-# insertion delay, which clocked the SRAMs' gates and the gated registers far
-# from the rest. Each SRAM goes back on its own clock gate, which hangs on the
-# register tree.
-set sram_clocks {}
+# The tiles leave the tree while it is built. With their clock pins on it the
+# builder balanced every clock gate and SRAM against the tiles' insertion
+# delay, far from the registers (run r18). Without them it still balances each
+# gated branch by its own insertion delay.
 set tile_clocks {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $macro_cells || $master eq "vps_tile"} {
+  if {[[$inst getMaster] getName] eq "vps_tile"} {
     set iterm [$inst findITerm clk]
-    if {$master eq "vps_tile"} {
-      dict set tile_clocks $iterm [$iterm getNet]
-    } else {
-      dict set sram_clocks $iterm [$iterm getNet]
-    }
+    dict set tile_clocks $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
@@ -74,63 +67,206 @@ unset_dont_use $repair_scan_flops
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load \
-  -no_insertion_delay
-dict for {iterm net} $sram_clocks {
-  $iterm connect $net
-}
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
 
-# Each tile hangs on the tree's buffer whose arrival, with the wire to the
-# tile's pin, comes nearest to the registers' mean arrival less the tile's
-# own insertion delay, so that the tile's registers are clocked with the top's.
+# The tile's insertion delay is the mean of its view's shortest and longest
+# clock tree paths, since setup into a tile takes the one and hold the other.
 # A view without a tree has no insertion delay to allow for.
 proc tile_insertion {file} {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp {pin\("clk"\)\s*\{.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> delay]} {
-    error "$file gives its clk pin no clock tree path"
+  set pattern {pin\("clk"\)\s*\{.*?SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}
+  set delays {}
+  foreach side {min max} {
+    if {![regexp [string map [list SIDE $side] $pattern] $text -> delay]} {
+      error "$file gives its clk pin no $side clock tree path"
+    }
+    lappend delays $delay
   }
-  return $delay
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
 }
 set insertion [expr {$tile_view_has_tree ? [tile_insertion $tile_views/vps_tile_slow.lib] : 0.0}]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latencies {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival < $clock_period * 10} {
-    lappend latencies $arrival
-  }
+
+proc arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
-set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $insertion}]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  lappend taps [list $inst [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise] {*}[centre $inst]]
+proc distance {a b} {
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
 }
-set tile_report {}
-dict for {iterm net} $tile_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  foreach tap $taps {
-    lassign $tap inst arrival tap_x tap_y
-    set reach [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $clock_wire_delay * $reach - $target)}]
-    if {$best eq {} || $cost < [lindex $best 0]} {
-      set best [list $cost $inst $arrival $reach]
+# a tile's pin counts as its registers, which its own tree clocks later
+proc sink_arrival {iterm} {
+  set delay [expr {[[[$iterm getInst] getMaster] getName] eq "vps_tile" ? $::insertion : 0.0}]
+  return [expr {[arrival $iterm] + $delay}]
+}
+proc clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]}]
+}
+
+# The ungated tree: its buffers are the taps, its leaf buffers and clock gates
+# the branches that can move. A branch's own delay is the mean arrival at its
+# sinks less the arrival at its input.
+proc ungated_tree {} {
+  set taps {}
+  set branches {}
+  set nets [list [[$::block findBTerm clk] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend branches $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] && [llength [lmap load $loads {expr {[clock_sink $load] ? $load : [continue]}}]] == [llength $loads]} {
+          lappend branches $inst
+        } else {
+          lappend taps $inst
+        }
+      }
     }
   }
-  lassign $best cost inst arrival reach
-  $iterm connect [[$inst findITerm Y] getNet]
-  lappend tile_report [format "%s on %s, arrival %.1f ps, %.1f um away" [[$iterm getInst] getName] [$inst getName] $arrival $reach]
+  return [list $taps $branches]
 }
-puts [format "tiles: target arrival %.1f ps (registers' mean less %.1f ps of insertion)" $target $insertion]
-puts [join $tile_report \n]
+proc branch_sinks {inst} {
+  set sinks {}
+  set nets [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[clock_sink $iterm]} {
+        lappend sinks $iterm
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+proc branch_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc remove_dangling {buffers} {
+  set names [lmap inst $buffers {$inst getName}]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set left {}
+    foreach name $names {
+      set inst [$::block findInst $name]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} {
+        lappend left $name
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+    set names $left
+  }
+  return $removed
+}
+
+# Each branch whose sinks sit more than 30 ps from the registers' mean
+# arrival moves to a tap, through a buffer of its own beside the tap so that
+# the tap's other branches keep their delay. The tap is the one whose arrival,
+# with that buffer and the wire to the branch priced per micron, puts the
+# branch's sinks nearest the mean. Each tap takes four branches a pass, and a
+# branch stays where no tap brings it 5 ps nearer. Each tile hangs on a tap in
+# the same way, with the tile's insertion delay as its own delay. Long new
+# wires are then buffered, and the pass is repeated on the rebuilt tree against
+# the first pass's mean. A move shifts the arrivals of its neighbours, so the
+# passes end when one moves almost nothing (four in run r19).
+set clock_balance_bound 30.0
+set clock_tap_buffer [lindex $clock_buffers 0]
+set clock_tap_delay 20.0
+set clock_tap_fanout 4
+proc balance_pass {pass tiles target} {
+  global clock_wire_delay clock_balance_bound insertion clock_tap_buffer clock_tap_delay clock_tap_fanout
+  lassign [ungated_tree] taps branches
+  set points {}
+  foreach tap $taps {
+    lappend points [list $tap [arrival [$tap findITerm Y]] [centre $tap]]
+  }
+  set moves {}
+  foreach inst $branches {
+    set sinks [branch_sinks $inst]
+    if {![llength $sinks]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {sink_arrival $sink}]] / [llength $sinks]}]
+    if {abs($mean - $target) <= $clock_balance_bound} {
+      continue
+    }
+    set input [branch_input $inst]
+    lappend moves [list $input [expr {$mean - [arrival $input]}] [centre $inst] [$inst getName] $mean [expr {abs($mean - $target)}]]
+  }
+  set moves [lsort -real -decreasing -index 5 $moves]
+  foreach {iterm net} $tiles {
+    lassign [$iterm getAvgXY] found x y
+    lappend moves [list $iterm $insertion [list $x $y] [[$iterm getInst] getName] {} 0]
+  }
+  set moved 0
+  set tap_use {}
+  foreach move $moves {
+    lassign $move iterm own point name mean
+    set best {}
+    set index 0
+    foreach tap $points {
+      lassign $tap inst tap_arrival tap_point
+      set reach [distance $tap_point $point]
+      set cost [expr {abs($tap_arrival + $clock_tap_delay + $clock_wire_delay * $reach + $own - $target)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $index $reach]
+      }
+      incr index
+    }
+    lassign $best cost index reach
+    if {$best eq {} || ($mean ne {} && $cost > abs($mean - $target) - 5.0)} {
+      continue
+    }
+    lassign [lindex $points $index] inst tap_arrival tap_point
+    dict incr tap_use $inst
+    if {[dict get $tap_use $inst] >= $clock_tap_fanout} {
+      set points [lreplace $points $index $index]
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $clock_tap_buffer] clock_tap_${pass}_$moved]
+    set output [odb::dbNet_create $::block clock_tap_${pass}_${moved}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$tap_point
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $output
+    incr moved
+    puts [format "clock balance %d: %s from %s ps to tap %s at %.1f ps, %.1f um away, own delay %.1f ps" $pass $name \
+      [expr {$mean eq {} ? "none" : [format %.1f $mean]}] [$inst getName] $tap_arrival $reach $own]
+  }
+  set removed [remove_dangling $taps]
+  puts [format "clock balance %d: target %.1f ps, %d branches and tiles moved, %d buffers left without loads removed" $pass $target $moved $removed]
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::clock_wire_length
+  estimate_parasitics -placement
+}
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_length
+set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {get_property $pin arrival_max_rise}]
+set balance_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+balance_pass 1 $tile_clocks $balance_target
+for {set pass 2} {$pass <= 4} {incr pass} {
+  balance_pass $pass {} $balance_target
+}
 join_fence
 detailed_placement
 

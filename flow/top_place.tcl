@@ -134,9 +134,10 @@ if {$stage eq "gpl"} {
   }
   set tile_chains [llength [lsearch -all [lmap mterm [[$db findMaster vps_tile] getMTerms] {$mterm getName}] {scan_in\[*\]}]]
   set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
-  if {$chains != [dict size $tiles] * $tile_chains} {
-    error "$chains top chains for [dict size $tiles] tiles of $tile_chains chains"
+  if {$chains != [dict size $tiles] * $tile_chains + 1} {
+    error "$chains top chains for [dict size $tiles] tiles of $tile_chains chains and one hclk chain"
   }
+  set ahb_chain [expr {$chains - 1}]
   set core [$block getCoreArea]
   set die_middle [expr {([$core xMin] + [$core xMax]) / 2}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -145,7 +146,7 @@ if {$stage eq "gpl"} {
 
   # lanes, ordered from west to east
   set lanes {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
+  for {set chain 0} {$chain < $ahb_chain} {incr chain} {
     set viewport [expr {$chain / $tile_chains}]
     set tile_chain [expr {$chain % $tile_chains}]
     set tile [dict get $tiles $viewport]
@@ -227,28 +228,8 @@ if {$stage eq "gpl"} {
     return $order
   }
 
-  # The hclk flops follow the first flop of the chain whose scan_in pin is
-  # nearest to them, between two lockup latches. Straight behind the pin they
-  # would time the pin's clk budget against hclk registers through the
-  # crossing bound, which leaves out the tree's latency.
-  set ahb_centre {0 0}
-  if {[llength $ahb_flops]} {
-    set ahb_centre [list [expr {[tcl::mathop::+ {*}[lmap flop $ahb_flops {lindex $flop 1}]] / [llength $ahb_flops]}] \
-      [expr {[tcl::mathop::+ {*}[lmap flop $ahb_flops {lindex $flop 2}]] / [llength $ahb_flops]}]]
-  }
-  set ahb_chain -1
-  set best {}
-  for {set chain 0} {$chain < $chains && [llength $ahb_flops]} {incr chain} {
-    set gap [distance [port_point [$block findBTerm "scan_in\[$chain\]"]] $ahb_centre]
-    if {$best eq {} || $gap < $best} {
-      set best $gap
-      set ahb_chain $chain
-    }
-  }
-
   # stitching
   set clock_net [[[dict get $tiles 0] findITerm clk] getNet]
-  set ahb_clock_net [[$block findBTerm hclk] getNet]
   set tile_lengths {}
   set tile_log [file dirname $tile_views]/logs/gpl.log
   if {[file exists $tile_log]} {
@@ -258,12 +239,12 @@ if {$stage eq "gpl"} {
   }
   file mkdir $out_dir/reports
   set report [open $out_dir/reports/scan_chains.txt w]
-  puts $report [format "%5s %4s %-9s %5s %5s %5s %6s %6s %9s" chain tile domains hclk down up tile total link_um]
+  puts $report [format "%5s %4s %-6s %5s %5s %5s %6s %9s" chain tile domain down up tile total link_um]
   set latches 0
   set lengths {}
   set links {}
   set link_counts {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
+  for {set chain 0} {$chain < $ahb_chain} {incr chain} {
     set viewport [expr {$chain / $tile_chains}]
     set tile_chain [expr {$chain % $tile_chains}]
     set tile [dict get $tiles $viewport]
@@ -274,31 +255,6 @@ if {$stage eq "gpl"} {
     foreach direction {down up} {
       set pieces [expr {[dict exists $lane_flops [list $chain $direction]] ? [dict get $lane_flops [list $chain $direction]] : {}}]
       set $direction [lmap flop [lane_order $pieces $direction] {lindex $flop 0}]
-    }
-    set ahb_part {}
-    if {$chain == $ahb_chain} {
-      if {![llength $down]} {
-        error "chain $chain has no flop ahead of the hclk flops"
-      }
-      set point [centre [lindex $down 0]]
-      set left $ahb_flops
-      while {[llength $left]} {
-        set nearest 0
-        set gap {}
-        set index 0
-        foreach flop $left {
-          set step [distance $point [lrange $flop 1 2]]
-          if {$gap eq {} || $step < $gap} {
-            set gap $step
-            set nearest $index
-          }
-          incr index
-        }
-        set flop [lindex $left $nearest]
-        set left [lreplace $left $nearest $nearest]
-        lappend ahb_part [lindex $flop 0]
-        set point [lrange $flop 1 2]
-      }
     }
     # no chain may end on the first stage of a synchronizer
     for {set index [expr {[llength $up] - 1}]} {$index >= 0 && [first_stage [lindex $up $index]]} {incr index -1} {}
@@ -323,15 +279,6 @@ if {$stage eq "gpl"} {
     foreach inst $down {
       set net [link $net $inst]
       lappend points [centre $inst]
-      if {$inst eq [lindex $down 0] && [llength $ahb_part]} {
-        set net [lockup scan_lockup_ahb_in $clock_net $net [centre [lindex $ahb_part 0]]]
-        foreach flop $ahb_part {
-          set net [link $net $flop]
-          lappend points [centre $flop]
-        }
-        set net [lockup scan_lockup_ahb_out $ahb_clock_net $net [centre [lindex $ahb_part end]]]
-        incr latches 2
-      }
     }
     set net [lockup scan_lockup_in_$chain $clock_net $net $spot_in]
     $tile_in connect $net
@@ -351,19 +298,80 @@ if {$stage eq "gpl"} {
     incr latches 2
 
     set inside [expr {$tile_chain < [llength $tile_lengths] ? [lindex $tile_lengths $tile_chain] : 0}]
-    set total [expr {[llength $ahb_part] + [llength $down] + [llength $up] + $inside}]
+    set total [expr {[llength $down] + [llength $up] + $inside}]
     set longest [expr {[tcl::mathfunc::max {*}$chain_links] / double($dbu)}]
     foreach length $chain_links {
       dict incr link_counts [expr {min(int($length / (100.0 * $dbu)), 4)}]
     }
     lappend lengths $total
     lappend links $longest
-    puts $report [format "%5d %4d %-9s %5d %5d %5d %6d %6d %9.1f" $chain $viewport \
-      [expr {[llength $ahb_part] ? "hclk+clk" : "clk"}] [llength $ahb_part] [llength $down] [llength $up] $inside $total $longest]
+    puts $report [format "%5d %4d %-6s %5d %5d %5d %6d %9.1f" $chain $viewport clk [llength $down] [llength $up] $inside $total $longest]
   }
-  set summary [format "scan chains: %d (%d clk only, %d with the %d hclk flops), %d to %d flops, %d lockup latches, longest link %.1f um" \
-    $chains [expr {$chains - ($ahb_chain >= 0)}] [expr {$ahb_chain >= 0}] [llength $ahb_flops] \
-    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $latches [tcl::mathfunc::max {*}$links]]
+
+  # The hclk chain links its flops by nearest neighbour from its scan_in pin.
+  # Its scan_out pin is tied off in the netlist, and the tie and any buffers
+  # behind it go.
+  set port_in [$block findBTerm "scan_in\[$ahb_chain\]"]
+  set port_out [$block findBTerm "scan_out\[$ahb_chain\]"]
+  set point [port_point $port_in]
+  set points [list $point]
+  set order {}
+  set left $ahb_flops
+  while {[llength $left]} {
+    set nearest 0
+    set gap {}
+    set index 0
+    foreach flop $left {
+      set step [distance $point [lrange $flop 1 2]]
+      if {$gap eq {} || $step < $gap} {
+        set gap $step
+        set nearest $index
+      }
+      incr index
+    }
+    set flop [lindex $left $nearest]
+    set left [lreplace $left $nearest $nearest]
+    lappend order [lindex $flop 0]
+    set point [lrange $flop 1 2]
+    lappend points $point
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0 && [first_stage [lindex $order $index]]} {incr index -1} {}
+  if {$index >= 0 && $index < [llength $order] - 1} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+  set net [$port_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$port_in getName]]
+    $port_in connect $net
+  }
+  foreach inst $order {
+    set net [link $net $inst]
+  }
+  set old [$port_out getNet]
+  $port_out disconnect
+  $port_out connect $net
+  while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {![string match {TIE*} [[$driver getMaster] getName]] && ![string match {BUF*} [[$driver getMaster] getName]]} {
+      error "scan_out\[$ahb_chain\] was driven by [$driver getName], not by a tie"
+    }
+    set upstream [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  lappend points [port_point $port_out]
+  set chain_links [lmap a [lrange $points 0 end-1] b [lrange $points 1 end] {distance $a $b}]
+  foreach length $chain_links {
+    dict incr link_counts [expr {min(int($length / (100.0 * $dbu)), 4)}]
+  }
+  set longest [expr {[tcl::mathfunc::max {*}$chain_links] / double($dbu)}]
+  lappend lengths [llength $order]
+  lappend links $longest
+  puts $report [format "%5d %4s %-6s %5s %5s %5s %6d %9.1f" $ahb_chain - hclk - - - [llength $order] $longest]
+  set summary [format "scan chains: %d (%d on clk through the tiles, %d to %d flops; 1 on hclk, %d flops), %d lockup latches, longest link %.1f um" \
+    $chains $ahb_chain [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]] \
+    [lindex $lengths end] $latches [tcl::mathfunc::max {*}$links]]
   puts $report $summary
   foreach bucket [lsort -integer [dict keys $link_counts]] {
     puts $report [format "links %s um: %d" [expr {$bucket < 4 ? "[expr {100 * $bucket}] to [expr {100 * $bucket + 100}]" : "over 400"}] [dict get $link_counts $bucket]]
@@ -455,9 +463,12 @@ detailed_placement
 
 # repair_timing takes out buffers that repair_design put on wide fanouts, such
 # as the replay buffer's write data, and legalization stretches some wires, so
-# slew is repaired once more on the legal placement
+# slew is repaired once more on the legal placement. Without a margin repair
+# left the inverter before a south tile's cfg_valid pin at 335 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+source [file dirname [info script]]/port_buffers.tcl
+buffer_bare_ports BUFx4_ASAP7_75t_$primary_vt {clk hclk}
 join_fence
 detailed_placement
 optimize_mirroring

@@ -13,7 +13,7 @@ $(TOP)/gpl.odb: $(TOP)/gpl.stamp
 	$(call run_stage,vps_top,gpl,STAGE=gpl SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(TOP_PLACE))
 
 $(TOP)/place.stamp: $(TOP)/gpl.odb $(TILE_VIEWS) FORCE
-	$(call write_stamp,$@,$< $(TILE_VIEWS) $(TOP_PLACE) $(FLOW_COMMON) flow/settings_vps_top.tcl $(TOP_SDC),$(THREADS))
+	$(call write_stamp,$@,$< $(TILE_VIEWS) $(TOP_PLACE) flow/port_buffers.tcl $(FLOW_COMMON) flow/settings_vps_top.tcl $(TOP_SDC),$(THREADS))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,vps_top,place,STAGE=place SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(TOP_PLACE))

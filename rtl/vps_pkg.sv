@@ -5,7 +5,8 @@ package vps_pkg;
   localparam int CONTEXTS = 8;
   localparam int BANKS = 2;
   localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 64;
+  localparam int TOP_SCAN_CHAINS = VIEWPORTS * TILE_SCAN_CHAINS + 1;
+  localparam int AHB_SCAN_CHAIN = TOP_SCAN_CHAINS - 1;
   localparam int RECORD_CREDITS = 32;
   localparam int REPLAY_DEPTH = 16;
 

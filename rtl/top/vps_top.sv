@@ -596,6 +596,10 @@ module vps_top
     );
   end
 
+  // The last chain holds the hclk flops. It is stitched after placement, like
+  // the top's part of every other chain, so its output is tied off here.
+  assign scan_out[AHB_SCAN_CHAIN] = 1'b0;
+
   // record path
   logic [1:0]        north_rows_emit;
   logic [1:0]        north_valid;
