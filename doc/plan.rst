@@ -660,4 +660,8 @@ tile of run r09, against the 433,000 of the first estimate.
 RTL freeze
 ----------
 
-The RTL is not yet frozen.
+The RTL is frozen at commit 2379c00, whose last change gave the 105 ``hclk``
+flops a scan chain of their own. With the tile at 58% utilization (107.082 x
+105.030 um) the top's outline is 276.804 x 968.760 um, 0.268 mm2 (floorplan of
+run r19). A later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed here with that reason.

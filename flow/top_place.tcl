@@ -413,24 +413,17 @@ if {$stage eq "gpl"} {
 set reports $out_dir/reports
 file mkdir $reports
 
-# buffers that placement and repair put inside the arbiter fence join its
-# group, since the legaliser pushes every other cell out of an exclusive region
-proc join_fence {} {
-  set fence [$::block findGroup arbiter]
-  set box [lindex [[$::block findRegion arbiter] getBoundaries] 0]
-  set joined 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    lassign [centre $inst] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $fence addInst $inst
-      incr joined
-    }
-  }
-  puts "arbiter fence: $joined cells joined, [llength [$fence getInsts]] in all"
+# The fence has placed the arbiter. Cells added to its group afterwards drew
+# the legalizer to fill the fence's corners solid and leave its middle empty
+# (runs r19 to r21), and an exclusive region without them would push every
+# repair buffer out of it, so the region goes and the cells stay where global
+# placement put them.
+set fence [$block findGroup arbiter]
+foreach inst [$fence getInsts] {
+  $fence removeInst $inst
 }
+odb::dbGroup_destroy $fence
+odb::dbRegion_destroy [$block findRegion arbiter]
 
 # The trees of scan_en and test_mode are buffered with both pins free, so
 # that they serve shift mode too. Setup is then repaired in the functional
@@ -450,7 +443,6 @@ set_case_analysis 0 [get_ports test_mode]
 # is repaired on a legal placement: first without SLVT, then SLVT only where
 # timing still fails. The core is mostly tiles, so the utilization bar of
 # repair counts them too.
-join_fence
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 95
@@ -458,7 +450,6 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns 100 -max_utilization 95
 
-join_fence
 detailed_placement
 
 # repair_timing takes out buffers that repair_design put on wide fanouts, such
@@ -469,7 +460,6 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 source [file dirname [info script]]/port_buffers.tcl
 buffer_bare_ports BUFx4_ASAP7_75t_$primary_vt {clk hclk}
-join_fence
 detailed_placement
 optimize_mirroring
 check_placement -verbose
