@@ -47,8 +47,11 @@ set south_band_height 21.6
 # 35% global routing overflowed in the fence (run r16).
 set arbiter_fence_utilization 0.25
 
-# rows are cut this far from a macro, which also clears the channels of rows
-set macro_halo {2.16 3.24}
+# Rows are cut this far from a macro. In y the halo is over half the channel
+# of 7.29 um, so the channels keep no rows. At 3.24 um three rows were left in
+# each channel, repair parked buffers there, and their nets to the south band
+# had to cross a tile, which global routing could not do (run r22).
+set macro_halo {2.16 3.78}
 
 set aspect_limits {0.5 4.0}
 set tap_distance 25

@@ -28,6 +28,14 @@ r13   tile  routed     -6.2      -0.010     +2.4      0        0         6,939
 r14   top   placement  +3.3      0.0        -8.8      not run  not run   6,944
 r15   top   clock tree -444.7    -19.4      -302.0    not run  not run   not run
 r16   top   global rt  not timed not timed  not timed 26       not run   not run
+r17   top   placement  -0.3      -0.0005    -9.3      not run  not run   not run
+r18   top   clock tree -156.5    -10.3      -228.0    not run  not run   not run
+r19   top   placement  -28.9     -0.07      -8.9      not run  not run   not run
+r19   top   clock tree -17.0     -10.7      -95.1     25,824   not run   not run
+r20   top   placement  -20.8     -0.09      -8.8      not run  not run   not run
+r21   top   placement  -20.8     -0.05      -8.8      not run  not run   not run
+r22   top   placement  -13.7     -0.01      -8.9      not run  not run   not run
+r22   top   clock tree -45.5     -0.35      -93.7     1,415    not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -40,3 +48,7 @@ Records:
   whole sign-off run.
 * :doc:`r14-r16-top-clock-tree` covers the top placed with the routed tile and
   its first clock tree, with a probe of global routing.
+* :doc:`r17-r22-top-tree-and-fence` covers the top's rebuilt clock tree, the
+  scan chain of the ``hclk`` flops and the cause of the congestion in the
+  arbiter's fence. The overflow of r19 and r22 comes from probes of three
+  congestion passes.

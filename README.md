@@ -15,8 +15,9 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 The design is **not signed off**. The tile is routed and has been through a
 whole run of the sign-off command, with three open items (setup by 6.2 ps, the
 slew of the scan enable tree and three port buffers). The top is placed with
-the routed tile and has a first clock tree, which misses setup and hold by
-hundreds of picoseconds, and it is not routed yet.
+the routed tile and has a balanced clock tree, which still misses setup by
+45.5 ps and hold by 93.7 ps, and it is not routed yet. The RTL is frozen at
+commit 2379c00.
 
 ## Targets and results
 
@@ -27,15 +28,17 @@ hundreds of picoseconds, and it is not routed yet.
 | Tile hold at FF, extracted | slack at least 0 | +2.4 ps | r13, sign-off run |
 | Tile routing | no violation | 0 router violations, 232,925 um of wire | r13, sign-off run |
 | Tile static IR drop | 1% inside the tile | 0.48% (3.4 mV) at 14.6 mW | r13, sign-off run |
-| Top setup and hold at placement | 909 ps | +3.3 ps setup, ideal clocks | r14 |
-| Top after its clock tree | slack at least 0 | -444.7 ps setup, -302.0 ps hold | r15, estimated wires |
+| Top setup at placement | 909 ps | -13.7 ps (one input path), ideal clocks | r22 |
+| Top after its clock tree | slack at least 0 | -45.5 ps setup, -93.7 ps hold | r22, estimated wires |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 376 beyond, worst 105.4 ps | r22, estimated wires |
+| Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 51,401 placed | r13 |
-| Top's own logic | about 17,000 cells estimated | 35,337 cells at synthesis, 46,520 placed | r14 |
+| Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
-| Channels between tiles | at most 10 um | 7.29 um | r14 |
+| Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
 | SLVT share over both levels | at most 32% of cells | 0.49% | placed databases, `make check-slvt` |
 | Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | placed top, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain | tile 4 chains of 1,666 to 1,668; top 64 chains of 1,730 to 2,089 | r13, r14, `make check-scan-tile`, placed top |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,015 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r19, `make check-scan-tile check-scan-top`, placed top |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.9%, tile 100% and 100% | CI |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI |
@@ -109,7 +112,9 @@ exactly.
 
 ## Open items
 
-The open items stand in `signoff/pending`, each with its figure. The RTL is
-not frozen yet. The flat timing script has not run on extracted layouts of
-both levels, because the top is not routed. The top's clock tree and its
-routing come next, then the whole sign-off run of the top.
+The open items stand in `signoff/pending`, each with its figure. The top's
+clock tree leaves its port registers up to 105 ps from the mean clock, and its
+global routing has not yet finished without overflow, so the top has no routed
+database, GDS or whole sign-off run, and the flat timing script has not run on
+extracted layouts of both levels. Run r23 (channels without rows) is the next
+global route of the top.
