@@ -36,6 +36,8 @@ r20   top   placement  -20.8     -0.09      -8.8      not run  not run   not run
 r21   top   placement  -20.8     -0.05      -8.8      not run  not run   not run
 r22   top   placement  -13.7     -0.01      -8.9      not run  not run   not run
 r22   top   clock tree -45.5     -0.35      -93.7     1,415    not run   not run
+r23   top   placement  -9.7      -0.01      -9.6      not run  not run   not run
+r23   top   clock tree -77.3     -6.4       -94.1     0        not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -48,7 +50,7 @@ Records:
   whole sign-off run.
 * :doc:`r14-r16-top-clock-tree` covers the top placed with the routed tile and
   its first clock tree, with a probe of global routing.
-* :doc:`r17-r22-top-tree-and-fence` covers the top's rebuilt clock tree, the
+* :doc:`r17-r23-top-tree-and-fence` covers the top's rebuilt clock tree, the
   scan chain of the ``hclk`` flops and the cause of the congestion in the
-  arbiter's fence. The overflow of r19 and r22 comes from probes of three
-  congestion passes.
+  arbiter's fence. The overflow of r19, r22 and r23 comes from probes of
+  three congestion passes.

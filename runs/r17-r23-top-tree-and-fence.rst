@@ -1,4 +1,4 @@
-Top clock tree and arbiter fence r17 to r22
+Top clock tree and arbiter fence r17 to r23
 ===========================================
 
 Runs r14 to r16 left the top with a clock tree that spread its registers over
@@ -128,7 +128,21 @@ Each runs from a repair buffer in a channel between tiles to a gate in the
 south band, straight across a tile, where no vertical track is free. The
 channels were meant to keep no rows, but the row halo of 3.24 um no longer
 covered half of the 7.29 um channel of the wider tile, so three rows were left
-in each. Run r23 cuts rows 3.78 um from every macro.
+in each. Run r23 cuts rows 3.78 um from every macro. It placed at -9.7 ps with
+ideal clocks, and its tree came out like that of r22, only later: setup -77.3
+ps, hold -94.1 ps (slow) and -73.0 ps (fast), a mean latency of 1,018 ps at
+the slow corner and 348 port registers beyond 45.5 ps, the worst the south
+output registers ``rec_data1`` at up to 123 ps early. Balancing by moving
+whole branches onto taps of a tree built for another balance does not reach
+the port bound. A probe of its global route with three congestion passes
+ended without overflow once the router had dropped the double-spacing rule of a
+few clock nets::
+
+    Total         12513390       3498281           27.96%             0 /  0 /  0
+
+The flow's own global route of r23, with 100 passes before the router drops
+such rules, was still in its passes when this record was written, so detailed
+routing has not started.
 
 ===== ============= ========== ========== ========== =================== ==================================================
 Run   Stage         Setup (ps) TNS (ns)   Hold (ps)  Overflow            Change
@@ -141,9 +155,10 @@ r20   placement     -20.8      -0.09      -8.8       not run             density
 r21   placement     -20.8      -0.05      -8.8       not run             fence spread by rank, stopped at the tree
 r22   placement     -13.7      -0.01      -8.9       not run             fence removed before repair
 r22   clock tree    -45.5      -0.35      -93.7      1,415 (3 passes)    tree cells fixed after a last pass
+r23   placement     -9.7       -0.01      -9.6       not run             channels without rows
+r23   clock tree    -77.3      -6.4       -94.1      0 (3 passes)        as r22
 ===== ============= ========== ========== ========== =================== ==================================================
 
 Setup and hold at placement are with ideal clocks. The clock tree figures of
 r19 are from its repair session, before the last legalization; those of r22
-from the stage's own report on the legal tree. Run r23 is recorded with the
-next runs.
+and r23 from the stage's own report on the legal tree.

@@ -113,8 +113,8 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure. The top's
-clock tree leaves its port registers up to 105 ps from the mean clock, and its
-global routing has not yet finished without overflow, so the top has no routed
-database, GDS or whole sign-off run, and the flat timing script has not run on
-extracted layouts of both levels. Run r23 (channels without rows) is the next
-global route of the top.
+clock tree leaves its port registers up to 123 ps from the mean clock, setup
+at -77.3 ps and hold at -94.1 ps (run r23, estimated wires). A probe of its
+global route ended without overflow, but the flow's own global route had not
+finished, so the top has no routed database, GDS or whole sign-off run yet,
+and the flat timing script has not run on extracted layouts of both levels.
