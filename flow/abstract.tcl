@@ -8,6 +8,10 @@ set ::views_without_driver 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $out_dir/abstract_$corner.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set views $out_dir/views
 file mkdir $views

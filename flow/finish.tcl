@@ -1,6 +1,6 @@
 source [file dirname [info script]]/backend.tcl
 
-load_corners $out_dir/route.odb
+load_corners $out_dir/$::env(FINAL_FROM).odb
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -22,7 +22,13 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # extracted timing, functional mode
+# extract_parasitics annotates nothing in this OpenROAD, so the timer reads
+# the extraction back from the SPEF, which is also the hand-off view.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
 report_stage $reports/final_summary.txt "routed, extracted"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/final_hold_paths.txt

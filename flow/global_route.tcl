@@ -13,25 +13,46 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+# A level whose repairs time wires from placement is routed once, after them,
+# since detailed placement in the router's incremental mode crashed after
+# such repairs (signal 11 in addDirtyNet).
+if {$repair_parasitics eq "global_routing"} {
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$route_overflow
+}
 
 # Setup is repaired in the functional mode, since scan_en and its tree to
 # every flop have the shift clock's 10 ns. Hold is repaired with both pins
-# free, so that the shift paths get their buffers too.
+# free, so that the shift paths get their buffers too, or, where the level
+# names its shift constraints, in each mode under its own constraints: with
+# scan_en free in the functional constraints, its tree has half of 909 ps for
+# setup and takes no hold buffer.
 set_dont_use $dont_use_cells
 unset_dont_use $repair_scan_flops
-estimate_parasitics -global_routing
+estimate_parasitics -$repair_parasitics
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+if {[info exists shift_sdc]} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+  read_constraints $shift_sdc
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+  read_constraints $::env(SDC_FILE)
+} else {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$repair_parasitics eq "global_routing"} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+} else {
+  detailed_placement
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$route_overflow
+}
 check_placement -verbose
 global_connect
 write_db $out_dir/grt.odb

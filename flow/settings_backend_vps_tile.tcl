@@ -7,6 +7,7 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 10
 set hold_margin 10
+set repair_parasitics global_routing
 
 # routing
 # M2 carries most pin access and the rails' vias, so it gives up half its
@@ -14,4 +15,6 @@ set hold_margin 10
 # ports along the east edge, which overflowed 7 cells at the platform's quarter
 # while M5 and M6 were 10 to 13% used, so they keep more.
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10}
+set congestion_iterations 100
+set route_overflow {}
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -5,10 +5,20 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 10
 set hold_margin 10
+# Each hold buffer reroutes its nets when repair times routed wires, and on
+# the top's grid hold repair did not finish its first pass in 35 minutes, so
+# the top's repairs after global routing time wires from placement.
+set repair_parasitics placement
+set shift_sdc constraints/vps_top_shift.sdc
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 
 # routing
 # The spine's vertical layers carry the record slots, so M3, M5 and M7 keep
 # the platform's quarter, while M2 gives up half its tracks to pin access.
 set layer_adjustments {M2 0.50 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The router drops the clock nets' spacing rule only after its last pass. A
+# few overflows are left to the detailed router: after hold repair, run r25
+# ended with 59 on one gcell of no vertical capacity beside the north SRAMs.
+set congestion_iterations 30
+set route_overflow -allow_congestion
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -116,7 +116,7 @@ $(BUILD_DIR)/%/reports/place.png: $(BUILD_DIR)/%/image.stamp
 # clock tree, routing and the finished layout
 BACKEND_COMMON = flow/backend.tcl $(FLOW_COMMON) flow/settings_$*.tcl flow/settings_backend_$*.tcl
 
-.PRECIOUS: $(foreach stage,cts grt route final,$(BUILD_DIR)/%/$(stage).stamp $(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/final.gds
+.PRECIOUS: $(foreach stage,cts grt route eco final,$(BUILD_DIR)/%/$(stage).stamp $(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/final.gds
 
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/place.odb FORCE
@@ -126,7 +126,7 @@ $(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/cts.stamp
 	$(call run_stage,$*,cts,SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/cts.tcl)
 
 $(BUILD_DIR)/%/grt.stamp: $(BUILD_DIR)/%/cts.odb FORCE
-	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/global_route.tcl $(BACKEND_COMMON) constraints/$*_func.sdc,$(THREADS))
+	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/global_route.tcl $(BACKEND_COMMON) constraints/$*_func.sdc constraints/$*_shift.sdc,$(THREADS))
 
 $(BUILD_DIR)/%/grt.odb: $(BUILD_DIR)/%/grt.stamp
 	$(call run_stage,$*,grt,SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/global_route.tcl)
@@ -137,11 +137,27 @@ $(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/grt.odb FORCE
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.stamp
 	$(call run_stage,$*,route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
-$(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/route.odb FORCE
+# ECO on the routed database, one corner a session: setup and slew at the slow
+# corner, then hold at the fast one and a new route of the block, then a check
+# at each corner
+$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/route.odb FORCE
+	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/eco.tcl flow/port_buffers.tcl $(BACKEND_COMMON) constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/eco.stamp
+	$(call run_stage,$*,eco_setup,ECO_PASS=setup SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,$*,eco_hold,ECO_PASS=hold SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,$*,eco_check_slow,ECO_PASS=check CORNER=slow SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,$*,eco_check_fast,ECO_PASS=check CORNER=fast SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
+
+# the top has no ECO stage yet and finishes from its routed database
+FINAL_FROM_vps_tile := eco
+FINAL_FROM_vps_top := route
+
+$(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/$$(FINAL_FROM_$$*).odb FORCE
 	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/finish.tcl $(BACKEND_COMMON) constraints/$*_func.sdc,$(THREADS))
 
 $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.stamp
-	$(call run_stage,$*,final,SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/finish.tcl)
+	$(call run_stage,$*,final,FINAL_FROM=$(FINAL_FROM_$*) SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/finish.tcl)
 
 # layouts of the kit's cells, and of the level's own macros
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -188,7 +204,7 @@ check-floorplan-bad: $(TILE)/floorplan.odb
 
 # targets
 .PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile abstract-tile \
-  cts-tile grt-tile route-tile final-tile grt-top route-top final-top synth-top floorplan-top pdn-top gpl-top place-top check-floorplan check-floorplan-bad
+  cts-tile grt-tile route-tile eco-tile final-tile grt-top route-top final-top synth-top floorplan-top pdn-top gpl-top place-top check-floorplan check-floorplan-bad
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
 pdn-tile: $(TILE)/pdn.odb
@@ -198,6 +214,7 @@ abstract-tile: $(TILE_VIEWS)
 cts-tile: $(TILE)/cts.odb
 grt-tile: $(TILE)/grt.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.odb $(TILE)/final.gds
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb

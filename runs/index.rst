@@ -6,7 +6,7 @@ Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
 uncertainty, scan flops and clock gates in. Up to r09 and in r14 the wires are
 estimated from placement and the clocks are ideal, with hold before repair.
 From r10 the clock tree is built and propagated, and hold is after repair.
-Figures of r13 come from the sign-off command's whole run on the extracted
+Figures of r13 and r24 come from the sign-off command's whole run on the extracted
 layout. Area is the cell area without taps, fill or decap.
 
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
@@ -38,6 +38,7 @@ r22   top   placement  -13.7     -0.01      -8.9      not run  not run   not run
 r22   top   clock tree -45.5     -0.35      -93.7     1,415    not run   not run
 r23   top   placement  -9.7      -0.01      -9.6      not run  not run   not run
 r23   top   clock tree -77.3     -6.4       -94.1     0        not run   not run
+r24   tile  ECO        +9.9      0.0        +11.3     0        0         7,101.5
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -54,3 +55,5 @@ Records:
   scan chain of the ``hclk`` flops and the cause of the congestion in the
   arbiter's fence. The overflow of r19, r22 and r23 comes from probes of
   three congestion passes.
+* :doc:`r24-tile-eco` covers the ECO stage on the routed tile and its first
+  whole sign-off run that passes.

@@ -10,29 +10,27 @@ pieces come back through the same tiles. The block is built in ASAP7 for
 1.10 GHz at the slow corner as sixteen hardened tiles (`vps_tile`) around a
 spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
-<img src="runs/img/tile_route_r13.png" alt="routed tile, run r13" width="160">
+<img src="runs/img/tile_route_r24.png" alt="routed tile, run r24" width="160">
 
-The design is **not signed off**. The tile is routed and has been through a
-whole run of the sign-off command, with three open items (setup by 6.2 ps, the
-slew of the scan enable tree and three port buffers). The top is placed with
-the routed tile and has a balanced clock tree, which still misses setup by
-45.5 ps and hold by 93.7 ps, and it is not routed yet. The RTL is frozen at
-commit 2379c00.
+The design is **not signed off**. The tile passes a whole run of the
+sign-off command (SIGNOFF PASS, run r24, after an ECO stage on the routed
+database). The top is not signed off: its clock tree still misses setup and
+hold, and its routing is open. The RTL is frozen at commit 2379c00.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained six-viewport workload | at least 1.9 records per clock | 2.000 | bench run `test=workload` |
-| Tile setup at SS, 909 ps, extracted | slack at least 0 | -6.2 ps (4 endpoints) | r13, sign-off run |
-| Tile hold at FF, extracted | slack at least 0 | +2.4 ps | r13, sign-off run |
-| Tile routing | no violation | 0 router violations, 232,925 um of wire | r13, sign-off run |
-| Tile static IR drop | 1% inside the tile | 0.48% (3.4 mV) at 14.6 mW | r13, sign-off run |
+| Tile setup at SS, 909 ps, extracted | slack at least 0 | +9.9 ps | r24, sign-off run |
+| Tile hold at FF, extracted | slack at least 0 | +11.3 ps | r24, sign-off run |
+| Tile routing | no violation | 0 router violations, 237,330 um of wire | r24, sign-off run |
+| Tile static IR drop | 1% inside the tile | 0.48% at 14.6 mW | r24, sign-off run |
 | Top setup at placement | 909 ps | -13.7 ps (one input path), ideal clocks | r22 |
 | Top after its clock tree | slack at least 0 | -45.5 ps setup, -93.7 ps hold | r22, estimated wires |
 | Top port registers | within 5% of the period (45.5 ps) of the mean clock | 376 beyond, worst 105.4 ps | r22, estimated wires |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
-| Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 51,401 placed | r13 |
+| Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r24 |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
@@ -42,10 +40,10 @@ commit 2379c00.
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.9%, tile 100% and 100% | CI |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI |
-| Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | r13, sign-off run |
+| Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (83.3% and 95.0% without the tile bench) | r24, sign-off run |
 | Top static IR drop | 2% at the top | not analysed | |
 | Flat timing across both levels | slack at least 0 | not run: the top has no extracted layout yet | |
-| SIGNOFF PASS at every level | required | tile: 4 open items; top: not run in full | |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: not run in full | r24 (tile) |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -77,7 +75,7 @@ of those on a bad input, on which they must fail.
 | Target | What it does |
 |---|---|
 | `make synth-tile floorplan-tile pdn-tile gpl-tile place-tile` | the tile's stages to placement, each saving a database in `build/vps_tile/` |
-| `make cts-tile grt-tile route-tile final-tile` | clock tree, global and detailed routing, fill, netlist and GDS of the tile |
+| `make cts-tile grt-tile route-tile eco-tile final-tile` | clock tree, global and detailed routing, the ECO on the routed tile, fill, netlist, SPEF and GDS |
 | `make abstract-tile` | the tile's LEF and Liberty views from its finished layout, one corner per session |
 | `make synth-top floorplan-top pdn-top gpl-top place-top cts-top` | the top's stages in `build/vps_top/` |
 | `make grt-top route-top final-top` | routing, fill and GDS of the top |
