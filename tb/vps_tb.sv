@@ -1861,6 +1861,11 @@ module vps_tb;
         send_shape(SHAPE_NORMAL, 16'hFFFF, 1'b1, (i % 3 == 2) ? 0 : 2 + i % 3);
       end
       wait_drain();
+
+      // three records per triangle leave one record of a triangle to grant
+      // when the credits run out
+      programmed_mask = 16'h0007;
+      check_credit_limit();
     endtask
 
     function void send_stray_vertex();
@@ -2287,6 +2292,26 @@ module vps_tb;
         y = {float_from_real(-0.3), float_from_real(0.2), float_from_real(0.1)};
         send_vertices(x, y, 16'hFFFF, 1'b1, c);
       end
+      wait_drain();
+
+      // viewport 0 of contexts 3 and 4: a scale of 2^-125 on one axis and an
+      // offset of 2^-100 on the other, so that a coordinate of zero or 2^-40
+      // leaves the rounding point far above the sum
+      v = plain_viewport(1.0, 0.0);
+      v.offset_x = 32'h0D800000;
+      v.scale_y = 32'h01000000;
+      program_viewport(3, 0, v);
+      v = plain_viewport(1.0, 0.0);
+      v.scale_x = 32'h01000000;
+      v.offset_y = 32'h8D800000;
+      program_viewport(4, 0, v);
+      x = {one, 32'h2B800000, 32'h00000000};
+      y = {32'h7EC00000, 32'h7F000000, 32'h7E800000};
+      send_vertices(x, y, 16'h0000, 1'b0, 3);
+      send_vertices(y, x, 16'h0000, 1'b0, 4);
+      x = {32'hAB800000, 32'h80000000, one};
+      send_vertices(x, y, 16'h0001, 1'b1, 3);
+      send_vertices(y, x, 16'h0001, 1'b1, 4);
       wait_drain();
       check_counters();
     endtask

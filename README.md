@@ -40,7 +40,7 @@ hold, and its routing is open. The RTL is frozen at commit 2379c00.
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.9%, tile 100% and 100% | CI |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI |
-| Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (83.3% and 95.0% without the tile bench) | r24, sign-off run |
+| Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (90.0% and 95.0% without the tile bench) | sign-off `--only bench,coverage,mutants` after r24 |
 | Top static IR drop | 2% at the top | not analysed | |
 | Flat timing across both levels | slack at least 0 | not run: the top has no extracted layout yet | |
 | SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: not run in full | r24 (tile) |
