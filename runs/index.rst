@@ -39,6 +39,8 @@ r22   top   clock tree -45.5     -0.35      -93.7     1,415    not run   not run
 r23   top   placement  -9.7      -0.01      -9.6      not run  not run   not run
 r23   top   clock tree -77.3     -6.4       -94.1     0        not run   not run
 r24   tile  ECO        +9.9      0.0        +11.3     0        0         7,101.5
+r25   top   global rt  -169.6    -42.5      -61.5     0        not run   not run
+r25   top   detail rt  not timed not timed  not timed 0        30 *      not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -57,3 +59,6 @@ Records:
   three congestion passes.
 * :doc:`r24-tile-eco` covers the ECO stage on the routed tile and its first
   whole sign-off run that passes.
+* :doc:`r25-top-route` covers the top's global and detailed routing on the
+  tree of r23, and the cause of its port-register skew. Its detailed routing
+  (marked *) ran out of memory in its ninth pass with 30 violations left.

@@ -15,7 +15,8 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r24, after an ECO stage on the routed
 database). The top is not signed off: its clock tree still misses setup and
-hold, and its routing is open. The RTL is frozen at commit 2379c00.
+hold, and its detailed routing ran out of memory before it ended (run r25).
+The RTL is frozen at commit 2379c00.
 
 ## Targets and results
 
@@ -26,9 +27,11 @@ hold, and its routing is open. The RTL is frozen at commit 2379c00.
 | Tile hold at FF, extracted | slack at least 0 | +11.3 ps | r24, sign-off run |
 | Tile routing | no violation | 0 router violations, 237,330 um of wire | r24, sign-off run |
 | Tile static IR drop | 1% inside the tile | 0.48% at 14.6 mW | r24, sign-off run |
-| Top setup at placement | 909 ps | -13.7 ps (one input path), ideal clocks | r22 |
-| Top after its clock tree | slack at least 0 | -45.5 ps setup, -93.7 ps hold | r22, estimated wires |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 376 beyond, worst 105.4 ps | r22, estimated wires |
+| Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
+| Top after its clock tree | slack at least 0 | -77.3 ps setup, -94.1 ps hold | r23, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -169.6 ps setup (SS), -61.5 ps hold (FF), 0 overflow | r25, routed estimates |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 348 beyond, worst 123.2 ps (r23); `rec_data1` up to 129.7 ps early (r25) | r23, r25, estimated wires |
+| Top routing | no violation | 30 violations after eight detailed-routing passes, then out of memory (48.5 GB); no routed database | r25 |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r24 |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
@@ -110,9 +113,11 @@ exactly.
 
 ## Open items
 
-The open items stand in `signoff/pending`, each with its figure. The top's
-clock tree leaves its port registers up to 123 ps from the mean clock, setup
-at -77.3 ps and hold at -94.1 ps (run r23, estimated wires). A probe of its
-global route ended without overflow, but the flow's own global route had not
-finished, so the top has no routed database, GDS or whole sign-off run yet,
-and the flat timing script has not run on extracted layouts of both levels.
+The open items stand in `signoff/pending`, each with its figure. The top is
+routed globally without overflow (run r25), but its detailed routing ran out
+of memory in its ninth pass with 30 violations left, so it has no routed
+database, GDS or whole sign-off run yet, and the flat timing script has not
+run on extracted layouts of both levels. Its clock tree leaves the south output registers up to 130 ps before
+the mean clock and the north clip registers 44 ps after it, so port paths fail
+setup or hold (setup -169.6 ps, hold -61.5 ps on routed estimates). The
+causes and the next steps are in the record of run r25.
