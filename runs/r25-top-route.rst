@@ -112,8 +112,11 @@ miss and more slow clock pins, because the held nets kept their slew::
     trial  port registers up to  67.6 ps off the mean, 157 beyond 45.5 ps; setup -53.3 ps; 36 clock pins over 60 ps
 
 The trial also moved the gate again with an own delay of 239.3 ps measured at
-a slow input. A branch's own delay must be measured from a sharp input, and
-the slew repair must come before the last balancing pass. The trunk along the spine should also have
+a slow input. A second trial measured each branch's own delay from its output
+plus 30 ps for the cell and left the nets free. It ended at 147 port
+registers beyond the bound, the worst 98.8 ps off, setup -79.3 ps and the
+same 36 slow clock pins, so neither trial was kept. Both show that the slew
+repair must come before the last balancing pass. The trunk along the spine should also have
 taps at every row rather than one root at the sinks' centre, 447 um from the
 pin.
 
