@@ -21,4 +21,8 @@ set layer_adjustments {M2 0.50 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # ended with 59 on one gcell of no vertical capacity beside the north SRAMs.
 set congestion_iterations 30
 set route_overflow -allow_congestion
+# The router's ninth pass, on its stubborn areas, took more than the
+# machine's 47 GB at eight threads (run r25), while eight passes peaked at
+# 32 GB and left 30 violations.
+set route_end_iteration 8
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

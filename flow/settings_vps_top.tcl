@@ -107,6 +107,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 10
 set hold_margin 10
 set clock_slew_limit 60
+set clock_gate_strong ICGx4_ASAP7_75t_R
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 
 # Each tile's clock pin hangs on the tree where the clock arrives early by the

@@ -52,6 +52,41 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+proc typical_slew {pin} {
+  array set keys {-corner typical}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# The RTL instantiates the smallest gate. Where one drives its loads slower
+# than the clock-pin limit at typical (the SRAM clocks, 188.3 ps in run r23),
+# it takes the gate of four times the drive.
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [typical_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
+    }
+  }
+  if {$worst > $clock_slew_limit - 10.0} {
+    $inst swapMaster [$db findMaster $clock_gate_strong]
+    incr upsized
+    puts [format "clock gate %s: %.1f ps at its loads, now %s" [$inst getName] $worst $clock_gate_strong]
+  }
+}
+puts "clock gates upsized: $upsized"
+
 # The tile's insertion delay is the mean of its view's shortest and longest
 # clock tree paths, since setup into a tile takes the one and hold the other.
 # A view without a tree has no insertion delay to allow for.
@@ -252,11 +287,76 @@ for {set pass 2} {$pass <= 4} {incr pass} {
 
 # Legalization moves the new buffers and any clock gate that they crowd, by up
 # to 25 um in run r19, which shifted a gated branch by 50 ps. One more pass
-# runs on the legal tree, and the tree's cells are then fixed, so that later
-# legalizations move only logic.
+# runs on the legal tree.
 detailed_placement
 balance_pass 5 {} $balance_target
 detailed_placement
+
+# port budgets move to the tree's mean arrival once it exists
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+# Slew is repaired and hold is repaired with scan_en and test_mode free, so
+# that their trees and the shift paths are served too. Setup is repaired in
+# the functional mode, since scan_en and its tree have the shift clock's 10 ns.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+
+# The passes price a moved branch by the delay that it had where it stood,
+# and slew repair then buffers their long wires again, so branches still
+# arrive up to 130 ps early (run r25). Each branch whose sinks are early by
+# more than the trim bound gets buffers in front of its input, one per tap
+# delay of its shortfall, and the rounds repeat on the measured tree. Late
+# branches keep their place and pull the mean up.
+proc trim_round {round} {
+  global clock_trim_bound clock_tap_delay clock_tap_buffer
+  set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {get_property $pin arrival_max_rise}]
+  set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  lassign [ungated_tree] taps branches
+  set added 0
+  set trimmed 0
+  foreach inst $branches {
+    set sinks [branch_sinks $inst]
+    if {![llength $sinks]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {sink_arrival $sink}]] / [llength $sinks]}]
+    set count [expr {int(($target - $mean) / $clock_tap_delay)}]
+    if {$target - $mean <= $clock_trim_bound || $count < 1} {
+      continue
+    }
+    set input [branch_input $inst]
+    set point [centre $inst]
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_delay_${round}_${trimmed}_$index
+      set buffer [odb::dbInst_create $::block [$::db findMaster $clock_tap_buffer] $name]
+      set output [odb::dbNet_create $::block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      $input disconnect
+      $input connect $output
+    }
+    incr added $count
+    incr trimmed
+    puts [format "clock trim %d: %s at %.1f ps, %d buffers" $round [$inst getName] $mean $count]
+  }
+  puts [format "clock trim %d: target %.1f ps, %d branches, %d buffers" $round $target $trimmed $added]
+  estimate_parasitics -placement
+}
+set clock_trim_bound 15.0
+trim_round 1
+trim_round 2
+detailed_placement
+estimate_parasitics -placement
+trim_round 3
+detailed_placement
+
+# The tree's cells are fixed, so that later legalizations move only logic.
 set fixed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -270,18 +370,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: $fixed cells fixed in place"
-
-# port budgets move to the tree's mean arrival once it exists
-set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-
-# Slew is repaired and hold is repaired with scan_en and test_mode free, so
-# that their trees and the shift paths are served too. Setup is repaired in
-# the functional mode, since scan_en and its tree have the shift clock's 10 ns.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
+
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_utilization 95
@@ -354,17 +445,6 @@ foreach clock {clk hclk} {
 }
 
 # clock pins of registers, latches, gates and macros at the typical corner
-proc typical_slew {pin} {
-  array set keys {-corner typical}
-  set scenes [sta::parse_scenes_or_all keys]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-    }
-  }
-  return $worst
-}
 set clock_pins [sta::all_registers -clock_pins]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
