@@ -10,6 +10,8 @@ set tile_master vps_tile
 set record_pins {out_data*}
 set port_patterns {rec_data0* rec_data1* rec_valid*}
 set scan_pins {SI SE scan_in*}
+# the lockup latches between a tile's chain and the top's sit on the scan path only
+set scan_latches {scan_lockup_*}
 set scan_ports {scan_out*}
 
 proc give_up {text} {
@@ -175,6 +177,8 @@ proc depth_of {net} {
         lappend reached {*}[depth_of $output]
       }
     } elseif {$kind in {flop macro} && [matches $pin $::scan_pins]} {
+      continue
+    } elseif {$kind eq "latch" && [matches [plain [$inst getName]] $::scan_latches]} {
       continue
     } elseif {$kind eq "flop" && [$mterm getSigType] eq "SIGNAL"} {
       if {[info exists ::output_register($inst)]} {
