@@ -83,6 +83,10 @@ set sram_strap_offsets {1.2 1.35}
 # the deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen gives
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
+# A rail's stack up to M7 took seven cuts a level under each strap, and its
+# M3 and M4 landings closed about 30 M3 tracks in every 10.8 um, where the
+# last router violations of run r25 sat. Two cuts a level keep them narrow.
+set rail_stack_columns 2
 # the platform gives M8 and M9 no resistance; these are the extraction rules' values
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
@@ -108,6 +112,7 @@ set clock_cluster_diameter 10
 set hold_margin 10
 set clock_slew_limit 60
 set clock_gate_strong ICGx4_ASAP7_75t_R
+set tile_clock_buffer BUFx12_ASAP7_75t_L
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 
 # Each tile's clock pin hangs on the tree where the clock arrives early by the

@@ -34,16 +34,34 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tiles leave the tree while it is built. With their clock pins on it the
 # builder balanced every clock gate and SRAM against the tiles' insertion
 # delay, far from the registers (run r18). Without them it still balances each
-# gated branch by its own insertion delay.
+# gated branch by its own insertion delay. Each tile's clock pin is driven by
+# a buffer of its own at the tile's edge, since a tree wire of up to 60 um to
+# the pin gave it 77 to 100 ps of slew at typical (run r26), and it is that
+# buffer's input which leaves the tree.
 set tile_clocks {}
+set tile_buffers 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "vps_tile"} {
-    set iterm [$inst findITerm clk]
-    dict set tile_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+  if {[[$inst getMaster] getName] ne "vps_tile"} {
+    continue
   }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set master [$db findMaster $tile_clock_buffer]
+  set x [expr {$x - [$box xMin] > [$box xMax] - $x ? [$box xMax] : [$box xMin] - [$master getWidth]}]
+  set buffer [odb::dbInst_create $block $master tile_clock_$tile_buffers]
+  set output [odb::dbNet_create $block tile_clock_${tile_buffers}_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  dict set tile_clocks $input $net
+  incr tile_buffers
 }
-
 set_dont_use $dont_use_cells
 unset_dont_use $repair_scan_flops
 repair_clock_inverters
@@ -232,7 +250,7 @@ proc balance_pass {pass tiles target} {
   set moves [lsort -real -decreasing -index 5 $moves]
   foreach {iterm net} $tiles {
     lassign [$iterm getAvgXY] found x y
-    lappend moves [list $iterm $insertion [list $x $y] [[$iterm getInst] getName] {} 0]
+    lappend moves [list $iterm [expr {$insertion + $clock_tap_delay}] [list $x $y] [[$iterm getInst] getName] {} 0]
   }
   set moved 0
   set tap_use {}
@@ -452,6 +470,7 @@ foreach inst [$block getInsts] {
     lappend clock_pins [get_pins "[$inst getName]/[expr {[string match ICG* $master] ? "CLK" : "clk"}]"]
   }
 }
+set clock_pins [lsort -unique -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $clock_pins]
 set slews {}
 foreach pin $clock_pins {
   lappend slews [list [typical_slew $pin] [get_full_name $pin]]

@@ -43,7 +43,7 @@ foreach layer $strap_layers width $strap_widths spacing $strap_spacings pitch $s
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers $rail_layers
-add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M7] -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M7] -cut_pitch $v6_cut_pitch -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 

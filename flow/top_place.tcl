@@ -459,7 +459,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 source [file dirname [info script]]/port_buffers.tcl
-buffer_bare_ports BUFx4_ASAP7_75t_$primary_vt {clk hclk}
+# A SPEF does not bring back names with bare brackets, which left every net
+# at a port buffer without parasitics in run r26, so the brackets are escaped
+# as in the netlist's other names.
+foreach name [buffer_bare_ports BUFx4_ASAP7_75t_$primary_vt {clk hclk}] {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {$escaped ne $name} {
+    [$block findInst port_buffer_$name] rename port_buffer_$escaped
+    [$block findNet port_net_$name] rename port_net_$escaped
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
