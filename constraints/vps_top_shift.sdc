@@ -5,9 +5,13 @@ create_clock -name hclk -period $clk_period [get_ports hclk]
 
 # Every chain keeps to one clock, so no shift path runs between the two. The
 # paths between them end on data pins, which no flop takes while scan_en is
-# high, and the trees' latencies differ by 760 ps (run r26).
-set_false_path -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -to [get_clocks clk]
+# high, and the trees' latencies differ by 760 ps (run r26). They are bound to
+# one tester period and have no hold check.
+set crossing_bound $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
