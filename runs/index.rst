@@ -6,8 +6,8 @@ Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
 uncertainty, scan flops and clock gates in. Up to r09 and in r14 the wires are
 estimated from placement and the clocks are ideal, with hold before repair.
 From r10 the clock tree is built and propagated, and hold is after repair.
-Figures of r13 and r24 come from the sign-off command's whole run on the extracted
-layout. Area is the cell area without taps, fill or decap.
+Figures of r13, r24 and the routed r26 come from the sign-off command's whole
+run on the extracted layout. Area is the cell area without taps, fill or decap.
 
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 Run   Level Stage      WNS (ps)  TNS (ns)   Hold (ps) Overflow DRC count Area (um2)
@@ -41,6 +41,11 @@ r23   top   clock tree -77.3     -6.4       -94.1     0        not run   not run
 r24   tile  ECO        +9.9      0.0        +11.3     0        0         7,101.5
 r25   top   global rt  -169.6    -42.5      -61.5     0        not run   not run
 r25   top   detail rt  not timed not timed  not timed 0        30 *      not run
+r26   top   clock tree -43.8     -2.7       -48.1     not run  not run   not run
+r26   top   global rt  -118.3    -16.2      -54.9     0        not run   not run
+r26   top   routed     -157.5    -31.0      -97.2     0        5         8,465.4
+r27   top   clock tree -26.9     -0.15      -68.6     not run  not run   not run
+r27   top   global rt  -249.0    -22.6      -50.6     0        not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -62,3 +67,8 @@ Records:
 * :doc:`r25-top-route` covers the top's global and detailed routing on the
   tree of r23, and the cause of its port-register skew. Its detailed routing
   (marked *) ran out of memory in its ninth pass with 30 violations left.
+* :doc:`r26-top-rebuild` covers the top rebuilt on the tile's extracted
+  views, the fixes to its clock tree, its detailed routing and its first
+  whole sign-off run.
+* :doc:`r27-top-grid-and-tile-clocks` covers a probe of narrower rail via
+  stacks and buffered tile clock pins, taken to global routing.

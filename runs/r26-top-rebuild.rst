@@ -119,3 +119,55 @@ routed database, as the tile's ECO stage does, is the next step.
 .. image:: img/top_route_r26.png
    :width: 120
    :alt: routed top of run r26, the spine between two columns of eight tiles
+
+Sign-off run
+------------
+
+The top's first whole run of the sign-off command (``signoff run
+signoff/vps_top.toml --record``, 8 cores) took 60 minutes, most of them in the DRC deck, and ended with SIGNOFF FAIL.
+Several of its failures were pending rows of r25 under which nothing fails any
+more, which have been removed. The
+bench, coverage and mutants, gate-level simulation, equivalence with the
+synthesized netlist, macros, grid, placement, antenna and the constraint
+checks pass. What fails, with its cause:
+
+======================= ====================================================================
+Check                   Result and cause
+======================= ====================================================================
+slack                   setup -157.5 ps (SS), hold -97.2 ps (FF) in ``func``; hold
+                        -765.3 ps in ``shift`` between ``hclk`` and ``clk``
+clocks                  232 of 1,333 port registers beyond 45.5 ps at SS, worst 86.3 ps
+electrical              58 pins over the 320 ps slew limit at SS (451.6 ps); ``rst_n``
+                        without a port buffer
+parasitics, power, ir   542 nets without full parasitics, all at port buffers whose
+                        names carry bare brackets; the power run stopped on them
+lvs                     ``vps_tile`` not drawn as in its library: the GDS merge gave
+                        every kit cell that the tile uses each shape twice
+rtl                     273 netlist registers named by synthesis have no RTL partner
+equiv                   the tiles' ``scan_in`` pins, rewired by scan stitching
+routing                 5 router violations (4 on M3 at the rails' via stacks, 1 on M4)
+drc                     the deck found nothing beyond the rules that stock blocks
+                        break, on 544 of 2,716 windows; its cell check fails as lvs does
+======================= ====================================================================
+
+The structure and crossings checks first failed on the lockup latches, the
+AHB inputs that the slave ignores and the bridge's crossings, none of which
+the configuration listed yet. With those listed they pass on the same
+netlist (``--only structure,crossings,equiv``). The project's record-depth
+check stopped at the lockup latches on the final netlist and was corrected to
+end a trace there. The scan shift simulation passes all 65 chains of the
+final netlists, and SLVT is 0.74% of all cells over both levels.
+
+The flat timing run, with both netlists linked and each tile copy's
+parasitics read, reads setup -168.2 ps at SS, on ``prim_valid`` into the input
+skid's write pointer, and hold -97.2 ps at FF in ``func``, close to the top's
+own run (-157.5 ps and -97.2 ps). In ``shift`` it reads hold -86.3 ps at SS.
+Nine drivers are unannotated at each corner. The script first stopped on a
+command that the installed OpenSTA lacks, and its bad input, a tile SPEF cut
+off at its first net, failed for a syntax error and not for the missing
+parasitics; both were corrected.
+
+The fixes for the names of the port buffers, the shift constraints and the
+tile clock pins are in the flow since this run, together with the probe of
+r27. The GDS merge, register names in synthesis, the port buffer of
+``rst_n`` and an ECO stage on the top's routed database are not done yet.

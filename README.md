@@ -14,9 +14,14 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r24, after an ECO stage on the routed
-database). The top is not signed off: its clock tree still misses setup and
-hold, and its detailed routing ran out of memory before it ended (run r25).
-The RTL is frozen at commit 2379c00.
+database). The top is routed, has a GDS and has had its first whole sign-off
+run (run r26), which it does not pass: timing, port-register skew, data slew,
+five router violations, the GDS merge of the tiles and the naming of the port
+buffers leave misses, each listed in `signoff/pending` with its figure. The
+top has no ECO stage on its routed database yet. The RTL is frozen at commit
+2379c00.
+
+<img src="runs/img/top_route_r26.png" alt="routed top, run r26" width="90">
 
 ## Targets and results
 
@@ -28,25 +33,27 @@ The RTL is frozen at commit 2379c00.
 | Tile routing | no violation | 0 router violations, 237,330 um of wire | r24, sign-off run |
 | Tile static IR drop | 1% inside the tile | 0.48% at 14.6 mW | r24, sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
-| Top after its clock tree | slack at least 0 | -77.3 ps setup, -94.1 ps hold | r23, estimated wires |
-| Top after global routing | slack at least 0, no overflow | -169.6 ps setup (SS), -61.5 ps hold (FF), 0 overflow | r25, routed estimates |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 348 beyond, worst 123.2 ps (r23); `rec_data1` up to 129.7 ps early (r25) | r23, r25, estimated wires |
-| Top routing | no violation | 30 violations after eight detailed-routing passes, then out of memory (48.5 GB); no routed database | r25 |
+| Top after its clock tree | slack at least 0 | -43.8 ps setup, -48.1 ps hold | r26, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -118.3 ps setup (SS), -54.9 ps hold (FF), 0 overflow | r26, routed estimates |
+| Top setup and hold, extracted | slack at least 0 | -157.5 ps setup (SS), -97.2 ps hold (FF) in `func`; -765.3 ps hold in `shift` (SS) | r26, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 232 of 1,333 beyond at SS, worst 86.3 ps (`rec_data0[25]`) | r26, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | tile clock pins 77 to 100 ps (14 pins) at the tree of r26; none over at the tree of r27 | r26, r27, estimated wires |
+| Top routing | no violation | 5 router violations (4 M3 against the rails' via stacks, 1 M4 at an SRAM), 2 h 18 min at 34.4 GB | r26 |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r24 |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.49% | placed databases, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | placed top, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,015 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r19, `make check-scan-tile check-scan-top`, placed top |
+| SLVT share over both levels | at most 32% of cells | 0.74% | final databases of r24 and r26, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r26, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r26, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.9%, tile 100% and 100% | CI |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (90.0% and 95.0% without the tile bench) | sign-off `--only bench,coverage,mutants` after r24 |
-| Top static IR drop | 2% at the top | not analysed | |
-| Flat timing across both levels | slack at least 0 | not run: the top has no extracted layout yet | |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: not run in full | r24 (tile) |
+| Top static IR drop | 2% at the top | not analysed: the sign-off command's power run stopped on the port buffers' bracketed names | r26, sign-off run |
+| Flat timing across both levels | slack at least 0 | -168.2 ps setup (SS), -97.2 ps hold (FF) in `func`; -86.3 ps hold in `shift`; 9 drivers unannotated | r26 with r24, `make check-flat-timing` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: SIGNOFF FAIL in its first whole run | r24 (tile), r26 (top) |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -113,11 +120,21 @@ exactly.
 
 ## Open items
 
-The open items stand in `signoff/pending`, each with its figure. The top is
-routed globally without overflow (run r25), but its detailed routing ran out
-of memory in its ninth pass with 30 violations left, so it has no routed
-database, GDS or whole sign-off run yet, and the flat timing script has not
-run on extracted layouts of both levels. Its clock tree leaves the south output registers up to 130 ps before
-the mean clock and the north clip registers 44 ps after it, so port paths fail
-setup or hold (setup -169.6 ps, hold -61.5 ps on routed estimates). The
-causes and the next steps are in the record of run r25.
+The open items stand in `signoff/pending`, each with its figure, and the
+record of run r26 gives their causes. The top was routed and signed off once
+(run r26) without an ECO stage on its routed database, so its setup, hold,
+data slew and port-register skew are still those of repairs made on placement
+wires. Four faults of the flow showed only in that run and are not rebuilt
+yet: the port buffers' names carried bare brackets, so 542 nets lost their
+parasitics and the power and IR-drop analysis did not run (fixed in
+placement); the GDS merge drew every kit cell that the tile uses twice, which
+fails the cell checks of DRC and LVS; synthesis named 273 of the top's
+registers itself, which the comparison with the RTL cannot pair; and `rst_n`
+has no port buffer. The top's flow has since taken narrower rail via stacks
+and buffered tile clock pins (run r27, to global routing only).
+
+The sign-off command cannot serve one item: its equivalence check compares
+the tiles' `scan_in` pins with the synthesized netlist, although scan
+stitching rewires them after synthesis, and `[[inserted]]` accepts only the
+top's ports. The row for it starts with `tool:`, and the scan shift
+simulation through every chain of the final netlists stands in for it.
