@@ -38,7 +38,7 @@ set ::clock_tree_built 1
 read_sdc [need constraints/vps_top_$mode.sdc]
 
 # every net must carry parasitics, since a missing one times as an ideal wire
-tee -variable annotation -quiet {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts "FLAT FAIL unreadable annotation report"
   puts $annotation

@@ -1,3 +1,3 @@
 #!/usr/bin/env bash
-# the tile's parasitics without their nets: every copy of the tile is then unannotated
-sed '/^\*D_NET/,$d' "$1" > "$2"
+# the tile's parasitics with every second net left out: those nets are then unannotated in every copy of the tile
+awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' "$1" > "$2"
