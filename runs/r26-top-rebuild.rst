@@ -61,7 +61,16 @@ stage, up to 70.6 ps early, where the spread lies inside one gate's subtree.
 Global routing
 --------------
 
-Global routing ended without overflow. The repairs before it, on placement
+Global routing ended without overflow, with M3 the busiest layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1674951        336680           20.10%             0 /  0 /  0
+    M3             3014097       1353740           44.91%             0 /  0 /  0
+    M4             2418779        516389           21.35%             0 /  0 /  0
+    M5             2259258        887097           39.26%             0 /  0 /  0
+    Total         12521792       3552492           28.37%             0 /  0 /  0
+
+The repairs before it, on placement
 wires, left setup at -39.4 ps, and hold repair inserted 1,575 buffers in the
 functional mode (ending at -36.2 ps) and 261 under the shift constraints
 (+10.0 ps). On the routed estimates the stage reported setup at -118.3 ps and
