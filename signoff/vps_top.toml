@@ -26,10 +26,10 @@ gds = "build/vps_tile/final.gds"
 lib = { slow = "build/vps_tile/views/vps_tile_slow.lib", typical = "build/vps_tile/views/vps_tile_typical.lib", fast = "build/vps_tile/views/vps_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_tile[*].u_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement"
+reason = "scan chains are stitched by the flow after global placement, which also drives each tile's scan inputs from a lockup latch; a tile reads them only while scan_en is high, and the scan shift simulation covers them"
 
 [[allow]]
 what = "latch"

@@ -128,13 +128,6 @@ wires. Four faults of the flow showed only in that run and are not rebuilt
 yet: the port buffers' names carried bare brackets, so 542 nets lost their
 parasitics and the power and IR-drop analysis did not run (fixed in
 placement); the GDS merge drew every kit cell that the tile uses twice, which
-fails the cell checks of DRC and LVS; synthesis named 273 of the top's
-registers itself, which the comparison with the RTL cannot pair; and `rst_n`
-has no port buffer. The top's flow has since taken narrower rail via stacks
+fails the cell checks of DRC and LVS; and `rst_n` has no port buffer. The top's flow has since taken narrower rail via stacks
 and buffered tile clock pins (run r27, to global routing only).
 
-The sign-off command cannot serve one item: its equivalence check compares
-the tiles' `scan_in` pins with the synthesized netlist, although scan
-stitching rewires them after synthesis, and `[[inserted]]` accepts only the
-top's ports. The row for it starts with `tool:`, and the scan shift
-simulation through every chain of the final netlists stands in for it.
