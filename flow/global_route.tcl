@@ -53,6 +53,21 @@ if {$repair_parasitics eq "global_routing"} {
   pin_access
   global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose {*}$route_overflow
 }
+
+# Where the repairs above timed placement wires, slew and setup are repaired
+# once more on the global routes, which detour some long nets well beyond
+# their Steiner trees. Buffers stay in, since removing them took out hold
+# buffers that the last repair had placed. Hold is left as it is, because
+# each hold buffer routes its nets again and that pass is too slow here.
+if {$repair_parasitics eq "placement" && $routed_repair} {
+  estimate_parasitics -global_routing
+  report_stage $reports/grt_before_repair.txt "global route, routed estimates, before the repair on them"
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_utilization 80
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 write_db $out_dir/grt.odb

@@ -4,11 +4,18 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 10
+# A margin of 40 ps on placement wires put 11,194 endpoints under repair and
+# ran out of buffers at 15,278 (run r28), so hold is left to an ECO on the
+# routed database.
 set hold_margin 10
 # Each hold buffer reroutes its nets when repair times routed wires, and on
 # the top's grid hold repair did not finish its first pass in 35 minutes, so
-# the top's repairs after global routing time wires from placement.
+# the top's repairs after global routing time wires from placement. Slew and
+# setup are then repaired once more on the routes: in a trial on the global
+# routes of run r27, that took setup from -139.4 to -67.7 ps and its total
+# from -17.5 to -0.3 ns in 4 minutes on 4 threads.
 set repair_parasitics placement
+set routed_repair 1
 set shift_sdc constraints/vps_top_shift.sdc
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 

@@ -469,6 +469,38 @@ foreach name [buffer_bare_ports BUFx4_ASAP7_75t_$primary_vt {clk hclk}] {
     [$block findNet port_net_$name] rename port_net_$escaped
   }
 }
+
+# The sign-off wants a buffer at every input that switches, while the rule
+# above passes an input that reaches only registers (rst_n into its two
+# synchronizers), so such an input gets its buffer here.
+set registered_inputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$name in {clk hclk} || [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer_$escaped -net_name port_net_$escaped
+    lappend registered_inputs $name
+  }
+}
+puts "port buffers at inputs that reach only registers: [llength $registered_inputs] ([join [lrange $registered_inputs 0 4] {, }])"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
