@@ -6,7 +6,7 @@ Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
 uncertainty, scan flops and clock gates in. Up to r09 and in r14 the wires are
 estimated from placement and the clocks are ideal, with hold before repair.
 From r10 the clock tree is built and propagated, and hold is after repair.
-Figures of r13, r24 and the routed r26 come from the sign-off command's whole
+Figures of r13, r24 and the routed r26 and r28 come from the sign-off command's whole
 run on the extracted layout. Area is the cell area without taps, fill or decap.
 
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
@@ -46,6 +46,9 @@ r26   top   global rt  -118.3    -16.2      -54.9     0        not run   not run
 r26   top   routed     -157.5    -31.0      -97.2     0        5         8,465.4
 r27   top   clock tree -26.9     -0.15      -68.6     not run  not run   not run
 r27   top   global rt  -249.0    -22.6      -50.6     0        not run   not run
+r28   top   clock tree -26.9     -0.15      -52.5     not run  not run   not run
+r28   top   global rt  -29.2     -0.08      -21.8     0        not run   not run
+r28   top   routed     -88.5     -5.5       -45.7     0        1         8,685.2
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -72,3 +75,7 @@ Records:
   whole sign-off run.
 * :doc:`r27-top-grid-and-tile-clocks` covers a probe of narrower rail via
   stacks and buffered tile clock pins, taken to global routing.
+* :doc:`r28-top-routed-repair` covers the top rebuilt with slew and setup
+  repaired on its global routes and port buffers at its registered inputs,
+  its detailed routing and whole sign-off run, and trials of hold repair on
+  the global routes and of the tile's ECO script on the routed top.

@@ -15,15 +15,16 @@ vps_tile,timed_endpoints,27492
 vps_tile,wire_length_um,237330
 vps_top,bench_cycles,4238
 vps_top,bench_records_per_clock,2
-vps_top,cell_area_um2,8465.4
+vps_top,cell_area_um2,8685.19
 vps_top,core_area_um2,265471
 vps_top,die_area_um2,268157
-vps_top,excepted_endpoints,164
-vps_top,exceptions,10
-vps_top,hold_slack_ns,-0.765319
-vps_top,max_delays_ns,0.909
+vps_top,excepted_endpoints,324
+vps_top,exceptions,14
+vps_top,hold_slack_ns,-0.094552
+vps_top,max_delays_ns,10.909
 vps_top,period_ns,0.909
-vps_top,setup_slack_ns,-0.157506
+vps_top,power_mw,285.669
+vps_top,setup_slack_ns,-0.08845
 vps_top,synth_cells,34964
 vps_top,timed_endpoints,46736
-vps_top,wire_length_um,2.02868e+06
+vps_top,wire_length_um,1.98493e+06

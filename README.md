@@ -14,14 +14,14 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r24, after an ECO stage on the routed
-database). The top is routed, has a GDS and has had its first whole sign-off
-run (run r26), which it does not pass: timing, port-register skew, data slew,
-five router violations, the GDS merge of the tiles and the naming of the port
-buffers leave misses, each listed in `signoff/pending` with its figure. The
-top has no ECO stage on its routed database yet. The RTL is frozen at commit
-2379c00.
+database, and again on the GDS of the corrected merge). The top is routed, has
+a GDS and has had a whole sign-off run with the current flow (run r28), which
+it does not pass: setup and hold, port-register skew, data slew, static IR
+drop and one router violation leave misses, each listed in `signoff/pending`
+with its figure. The top has no ECO stage on its routed database yet. The RTL
+is frozen at commit 2379c00.
 
-<img src="runs/img/top_route_r26.png" alt="routed top, run r26" width="90">
+<img src="runs/img/top_route_r28.png" alt="routed top, run r28" width="90">
 
 ## Targets and results
 
@@ -33,27 +33,27 @@ top has no ECO stage on its routed database yet. The RTL is frozen at commit
 | Tile routing | no violation | 0 router violations, 237,330 um of wire | r24, sign-off run |
 | Tile static IR drop | 1% inside the tile | 0.48% at 14.6 mW | r24, sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
-| Top after its clock tree | slack at least 0 | -43.8 ps setup, -48.1 ps hold | r26, estimated wires |
-| Top after global routing | slack at least 0, no overflow | -118.3 ps setup (SS), -54.9 ps hold (FF), 0 overflow | r26, routed estimates |
-| Top setup and hold, extracted | slack at least 0 | -157.5 ps setup (SS), -97.2 ps hold (FF) in `func`; -765.3 ps hold in `shift` (SS) | r26, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 232 of 1,333 beyond at SS, worst 86.3 ps (`rec_data0[25]`) | r26, sign-off run |
-| Clock-pin slew at typical | at most 60 ps | tile clock pins 77 to 100 ps (14 pins) at the tree of r26; none over at the tree of r27 | r26, r27, estimated wires |
-| Top routing | no violation | 5 router violations (4 M3 against the rails' via stacks, 1 M4 at an SRAM), 2 h 18 min at 34.4 GB | r26 |
+| Top after its clock tree | slack at least 0 | -26.9 ps setup (SS), -52.5 ps hold (FF) | r28, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -29.2 ps setup (SS), -21.8 ps hold (FF), 0 overflow | r28, routed estimates after the repair on them |
+| Top setup and hold, extracted | slack at least 0 | -88.5 ps setup (SS), -45.7 ps hold (FF) in `func`; -94.6 ps hold in `shift` (SS, `rst_n`) | r28, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 169 of 1,333 beyond at SS, worst 91.3 ps (`rec_data1[117]`) | r28, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | 56.1 ps, 0 of 8,979 clock pins over, tile clock pins included | r28, sign-off run |
+| Top routing | no violation | 1 router violation (M4 spacing at the scale SRAM), 1 h 40 min at 31.2 GB | r28, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r24 |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.74% | final databases of r24 and r26, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r26, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r26, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 0.78% | final databases of r24 and r28, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r28, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r28, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.5% and 98.9%, tile 100% and 100% | CI |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (90.0% and 95.0% without the tile bench) | sign-off `--only bench,coverage,mutants` after r24 |
-| Top static IR drop | 2% at the top | not analysed: the sign-off command's power run stopped on the port buffers' bracketed names | r26, sign-off run |
-| Flat timing across both levels | slack at least 0 | -168.2 ps setup (SS), -97.2 ps hold (FF) in `func`; -86.3 ps hold in `shift`; 9 drivers unannotated | r26 with r24, `make check-flat-timing` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: SIGNOFF FAIL in its first whole run | r24 (tile), r26 (top) |
+| Top static IR drop | 2% at the top | 2.88% on VDD (20.1 mV in the spine), each SRAM at 2 mW | r28, sign-off run |
+| Flat timing across both levels | slack at least 0 | -88.5 ps setup (SS), -45.7 ps hold (FF) in `func`; -65.0 ps hold in `shift` (SS); 9 drivers unannotated | r28 with r24, `make check-flat-timing` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: SIGNOFF FAIL | r24 (tile), r28 (top) |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -121,13 +121,15 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-record of run r26 gives their causes. The top was routed and signed off once
-(run r26) without an ECO stage on its routed database, so its setup, hold,
-data slew and port-register skew are still those of repairs made on placement
-wires. Four faults of the flow showed only in that run and are not rebuilt
-yet: the port buffers' names carried bare brackets, so 542 nets lost their
-parasitics and the power and IR-drop analysis did not run (fixed in
-placement); the GDS merge drew every kit cell that the tile uses twice, which
-fails the cell checks of DRC and LVS; and `rst_n` has no port buffer. The top's flow has since taken narrower rail via stacks
-and buffered tile clock pins (run r27, to global routing only).
-
+record of run r28 gives their causes. The top has no ECO stage on its routed
+database yet, so its setup, hold, data slew and port-register skew are those
+of repairs made on placement wires and on global routes. The worst setup path
+is the south merge chain of the record slots, whose AND-OR gates drive long
+wires of the south rows. Hold misses come from clock arrivals that moved when
+the tree's wires were routed, and the same movement leaves port registers up
+to 91 ps from the mean. A trial of the tile's ECO script on the routed top of
+r26 cut setup from -157.5 to -55.6 ps and hold from -87.7 to -3.2 ps before
+its new route, and the ECO's new route of the whole top (about two and a half
+hours) is the next run. Static IR drop at the top is 2.88% against its 2%
+share, with the supply fed from the 13 VDD pin shapes on M9. One router
+violation remains, an M4 spacing at the scale SRAM's pins, as in r26.
