@@ -49,10 +49,20 @@ r28, before the repair  -119.1     -9.5       -7.2       15
 r28, after the repair   -29.2      -0.08      -21.8      0
 ======================= ========== ========== ========== ==============
 
+The first global route, before the new repair, ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1674954        336874           20.11%             0 /  0 /  0
+    M3             3208261       1350635           42.10%             0 /  0 /  0
+    M4             2416986        475444           19.67%             0 /  0 /  0
+    M5             2398558        871033           36.31%             0 /  0 /  0
+    M6             1666981        204708           12.28%             0 /  0 /  0
+    M7             1488227        237956           15.99%             0 /  0 /  0
+    Total         12853967       3476650           27.05%             0 /  0 /  0
+
 The repair added 14 buffers for slew and 2 for setup and resized 670 cells
 (350 of them to a faster threshold voltage), and the incremental route ended
-without overflow,
-with M3 the busiest layer at 42.1%. The worst setup path left runs from
+without overflow. The worst setup path left runs from
 ``prim_valid`` into the input skid's write pointer, which is clocked 116 ps
 before the reference register at the mean arrival, and the worst hold path
 from ``prim_y[0]`` into the skid's storage, clocked 93 ps after it. The tree
