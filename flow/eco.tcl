@@ -131,8 +131,12 @@ proc route_block {congestion_report drc_report} {
   puts "eco: wires of $destroyed nets destroyed"
   grt::clear_route_guides
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
-  detailed_route -output_drc $drc_report -output_maze $::out_dir/eco_maze.log -verbose 1
+  global_route -congestion_iterations $::congestion_iterations -congestion_report_file $congestion_report -verbose {*}$::route_overflow
+  set options {}
+  if {[info exists ::route_end_iteration]} {
+    lappend options -droute_end_iter $::route_end_iteration
+  }
+  detailed_route -output_drc $drc_report -output_maze $::out_dir/eco_maze.log -verbose 1 {*}$options
 }
 
 # A scan enable net with more loads than the limit is split into groups along

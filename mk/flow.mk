@@ -149,9 +149,8 @@ $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/eco.stamp
 	$(call run_stage,$*,eco_check_slow,ECO_PASS=check CORNER=slow SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
 	$(call run_stage,$*,eco_check_fast,ECO_PASS=check CORNER=fast SDC_FILE=constraints/$*_func.sdc $(OPENROAD_RUN) flow/eco.tcl)
 
-# the top has no ECO stage yet and finishes from its routed database
 FINAL_FROM_vps_tile := eco
-FINAL_FROM_vps_top := route
+FINAL_FROM_vps_top := eco
 
 $(BUILD_DIR)/%/final.stamp: $(BUILD_DIR)/%/$$(FINAL_FROM_$$*).odb FORCE
 	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/finish.tcl $(BACKEND_COMMON) constraints/$*_func.sdc,$(THREADS))
@@ -204,7 +203,7 @@ check-floorplan-bad: $(TILE)/floorplan.odb
 
 # targets
 .PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile abstract-tile \
-  cts-tile grt-tile route-tile eco-tile final-tile grt-top route-top final-top synth-top floorplan-top pdn-top gpl-top place-top check-floorplan check-floorplan-bad
+  cts-tile grt-tile route-tile eco-tile final-tile grt-top route-top eco-top final-top synth-top floorplan-top pdn-top gpl-top place-top check-floorplan check-floorplan-bad
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
 pdn-tile: $(TILE)/pdn.odb
@@ -215,6 +214,7 @@ cts-tile: $(TILE)/cts.odb
 grt-tile: $(TILE)/grt.odb
 route-tile: $(TILE)/route.odb
 eco-tile: $(TILE)/eco.odb
+eco-top: $(TOP)/eco.odb
 final-tile: $(TILE)/final.odb $(TILE)/final.gds
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb

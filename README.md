@@ -18,8 +18,10 @@ database, and again on the GDS of the corrected merge). The top is routed, has
 a GDS and has had a whole sign-off run with the current flow (run r28), which
 it does not pass: setup and hold, port-register skew, data slew, static IR
 drop and one router violation leave misses, each listed in `signoff/pending`
-with its figure. The top has no ECO stage on its routed database yet. The RTL
-is frozen at commit 2379c00.
+with its figure. The flow now finishes the top, as the tile, from an ECO
+stage on its routed database (`make eco-top`), which has been run on the top
+only as a trial (run r28's record), so r28's layout comes from detailed
+routing without it. The RTL is frozen at commit 2379c00.
 
 <img src="runs/img/top_route_r28.png" alt="routed top, run r28" width="90">
 
@@ -88,7 +90,7 @@ of those on a bad input, on which they must fail.
 | `make cts-tile grt-tile route-tile eco-tile final-tile` | clock tree, global and detailed routing, the ECO on the routed tile, fill, netlist, SPEF and GDS |
 | `make abstract-tile` | the tile's LEF and Liberty views from its finished layout, one corner per session |
 | `make synth-top floorplan-top pdn-top gpl-top place-top cts-top` | the top's stages in `build/vps_top/` |
-| `make grt-top route-top final-top` | routing, fill and GDS of the top |
+| `make grt-top route-top eco-top final-top` | routing, the ECO on the routed top, fill and GDS |
 | `make signoff` | every level to GDS, the sign-off command on each, and the checks below |
 | `make check-floorplan-tile check-floorplan-top` | utilization, pin sides, keep-outs, channels and layers |
 | `make check-scan-tile check-scan-top` | scan shift simulation through every chain of the level's netlist |
@@ -121,15 +123,15 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-record of run r28 gives their causes. The top has no ECO stage on its routed
-database yet, so its setup, hold, data slew and port-register skew are those
-of repairs made on placement wires and on global routes. The worst setup path
+record of run r28 gives their causes. Run r28's layout had no ECO on its
+routed database, so its setup, hold, data slew and port-register skew are
+those of repairs made on placement wires and on global routes. The worst setup path
 is the south merge chain of the record slots, whose AND-OR gates drive long
 wires of the south rows. Hold misses come from clock arrivals that moved when
 the tree's wires were routed, and the same movement leaves port registers up
 to 91 ps from the mean. A trial of the tile's ECO script on the routed top of
 r26 cut setup from -157.5 to -55.6 ps and hold from -87.7 to -3.2 ps before
-its new route, and the ECO's new route of the whole top (about two and a half
-hours) is the next run. Static IR drop at the top is 2.88% against its 2%
+its new route. The flow now runs that ECO on the top, and its new route of
+the whole top (about two and a half hours) is the next run. Static IR drop at the top is 2.88% against its 2%
 share, with the supply fed from the 13 VDD pin shapes on M9. One router
 violation remains, an M4 spacing at the scale SRAM's pins, as in r26.
