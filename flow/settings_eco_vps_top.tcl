@@ -1,5 +1,6 @@
-# The ECO routes only the nets that its passes changed, with those of their
-# neighbours in the row, and keeps every other wire, since the top's first
-# ECO routed everything again and lost 35 ps of setup to the new routes
-# (run r29).
-set eco_route_all 0
+# The ECO routes the whole top again from new guides. With the unchanged wires
+# kept, its route never ended on the top: in r30 the router stopped on a pin
+# without access (DRT-1231) and then ran out of memory at 35.7 GB in its third
+# pass, with about 20,000 of 73,000 nets among kept wires, while the whole
+# top's detailed route of r36 ended clean in 95 minutes at 32.1 GB.
+set eco_route_all 1
