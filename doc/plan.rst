@@ -331,24 +331,31 @@ Reset       Minimum    Derivation
                        to flush the pointer synchronizer behind it
 =========== ========== ==================================================================
 
-At the top, the tree builder's tree of ``clk`` is balanced to the mean
-arrival of the registers by moving branches to other taps, and a branch moves
-only to a tap on its own path from the root, so that neighbouring registers
-keep their path in common. Each tile's clock pin has a buffer of its own at
-the tile's edge, and each SRAM's clock passes its gate. In run r30 the top's
-registers are clocked 822.7 to 1,033.2 ps after the pin at SS (mean
-920.1 ps). With 5% on-chip variation, a path between two registers that share
-little of that loses about a tenth of it, and a port path, whose budget counts
-from a register near the mean, loses it always, since no common path is
-credited there.
+At the top, the tree of ``clk`` is built from SLVT cells: the tree builder's
+buffers (BUFx4f, BUFx8 and BUFx12f, with a BUFx16f at the root, their wires
+priced on M6) and every clock gate, so that the branches scale alike between
+the corners. The builder leaves the gates' own trees out of its balance. The
+project's balance passes then move each branch whose registers arrive more
+than 30 ps from the mean arrival to a tap on its own path from the root, so
+that neighbouring registers keep their path in common. A branch that moves
+more than 150 um, mostly a gated tree of the output or merge stages fed from
+the spine's north, gets a line of its own, one BUFx12f every 90 um, down the
+spine and then across. Early branches are then delayed by buffers in front of
+them, and a leaf net whose registers see more clock slew than the limit
+allows, less 10 ps, gives the farther half of its loads to a copy of its
+buffer. Each tile's clock pin has a buffer of its own at the tile's edge, and
+each SRAM's clock passes its gate.
 
-The insertion delay that the floorplan allows follows from the wire. The clock
-pin is at the north end of the spine, and the output registers at the south
-edge lie about 970 um down and up to 140 um across from it, so in a balanced
-tree every register is about 1,100 um of wire from the pin. A repeated clock
-wire at SS takes the following per stage (``make clock-wire-table``, a row of
-four buffers in OpenSTA with the platform's resistance and capacitance of the
-layer):
+With 5% on-chip variation, a path between two registers that share little of
+the tree loses about a tenth of the insertion delay, and a port path, whose
+budget counts from a register near the mean, loses it always, since no common
+path is credited there. The insertion delay that the floorplan allows
+follows from the wire. The clock pin is at the north end of the spine, and
+the output registers at the south edge lie about 970 um down and up to
+140 um across from it, so in a balanced tree every register is about
+1,100 um of wire from the pin. A repeated clock wire at SS takes the
+following per stage (``make clock-wire-table``, a row of four buffers in
+OpenSTA with the platform's resistance and capacitance of the layer):
 
 ======================= ===== ======== ========== =========== ===============
 Buffer                  Layer Spacing  Stage      Per micron  Slew at the
@@ -364,30 +371,37 @@ BUFx16f (SLVT)          M6    100 um   39.7 ps    0.397 ps    43.3 ps
 With BUFx12f every 100 um on M6 the 1,100 um take about 410 ps, and a clock
 gate with two levels of leaf buffers below it adds about 130 ps, so the target
 insertion delay of the top is 540 ps at SS. On-chip variation then costs a
-port path about 54 ps, against about 92 ps at r30's 920 ps. The stock tree on
-M5 with LVT buffers cannot come near that: its wire alone takes 0.6 to 0.7 ps
-per micron, and its root at the sinks' centroid, stacked level buffers and
-chains of delay buffers add the rest. Trials on r30's placement (run r31)
-showed that SLVT buffers and clock nets on M6 and M7 alone bring the mean to
-743 to 757 ps. A trunk of its own down the spine centre line, a binary tree
-to 16 points with the builder's trees below them, reached the builder's first
-buffer below each point at 485 to 490 ps, but the points drive from 15 to 634
-sinks, so the registers came out
-between 508 and 733 ps, and balancing to their mean then pulled every branch
-late. The trunk's points therefore have to be placed by load, with the dense
-north band split over several points, before the builder runs.
+port path about 54 ps, against about 90 ps at r36's 896 ps.
 
-Split by count of the clock net's sinks (run r32), the trunk's groups still
-came out 503 to 1,032 ps, because the sinks that count as one include six
-clock gates that carry 370 to 383 registers each, spread over 150 to 240 um
-of the spine: the two output gates, the two south merge gates and the two
-north merge gates. The builder's trees below them are the deepest branches
-of the clock, and the record path's registers hang on them. A distribution
-that meets the target has to build those six trees first and feed each gate
-where its registers then arrive on time, or give the rows their own gates.
-The same trials showed that SLVT buffers alone make the root's chain so fast
-that the balance pass hangs a tile's clock beside the clock pin, 600 um from
-the tile, with little of its path shared with the registers it talks to.
+The tree of runs r36 and earlier used LVT buffers on M5 and counted the gates'
+own trees in the builder's balance. The builder then delayed the whole
+register tree by a chain of seven buffers (190 ps at SS) to meet the gated
+branches, and its level buffers took about 37 ps each. Trials on r36's
+placement (run r38) gave these figures at SS after the tree stage:
+
+=================================== ========== ============== ================
+Tree                                Mean (ps)  Registers (ps) Port registers
+                                                              beyond 45.5 ps
+=================================== ========== ============== ================
+r36, LVT on M5, gates counted       896.0      836.1-991.7    73
+LVT, gates left out                 822.3      702.5-905.1    74
+SLVT on M6, gates left out          667.7      556.9-799.3    418
+as above, lines of their own        614.5      501.8-684.4    31
+as above, SLVT gates, leaf split    603.2      503.1-667.1    89
+=================================== ========== ============== ================
+
+Without lines of their own, the output stage's gated trees stayed 131 ps late,
+because the net repair buffered their 870 um wires at 0.59 ps/um. The last
+row is the flow's. A wire-heavy branch, such as a line of its own, still
+scales less than a cell-heavy one between SS and FF, since the wire's delay
+does not change with the corner: the input skid buffer, fed by such a line,
+reads about 15 ps before its reference at SS and 30 ps after it at FF, and its
+hold repair sets the input's setup. The earlier trials (runs r31, r32 and
+r35) built trunks down the spine, split by load or by count, and trees
+balanced to a percentile. They failed on the six clock gates that carry 370
+to 383 registers each along 150 to 240 um of the spine (the output stage and
+the two merge stages), whose trees are the deepest branches and were late
+under every trunk.
 
 A tile needs its reset low for 4 cycles at its pins, because a gated stage
 sees its first clock edge only after the enable flop and the gate wrapper's own

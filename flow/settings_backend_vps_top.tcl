@@ -1,7 +1,7 @@
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M6
 set clock_cluster_size 20
 set clock_cluster_diameter 10
 # A margin of 40 ps on placement wires put 11,194 endpoints under repair and

@@ -112,16 +112,18 @@ set lockup_cell DLLx1_ASAP7_75t_R
 
 # clock tree
 # The platform prices clock wires at M1's resistance, while the tree runs on
-# M5 and up. Repair may size the scan flops up, which synthesis never uses.
-set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# M4 and up. SLVT buffers on M6 take a repeated clock wire at 0.37 to 0.43 ps
+# per micron at SS, against 0.6 to 0.7 for LVT on M5 (make clock-wire-table).
+# Repair may size the scan flops up, which synthesis never uses.
+set clock_wire_layer M6
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 10
 set hold_margin 10
 set clock_slew_limit 60
-set clock_gate_strong ICGx4_ASAP7_75t_R
-set tile_clock_buffer BUFx12_ASAP7_75t_L
+set clock_gate_strong ICGx4_ASAP7_75t_SL
+set tile_clock_buffer BUFx12f_ASAP7_75t_SL
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 
 # Each tile's clock pin hangs on the tree where the clock arrives early by the
@@ -130,7 +132,13 @@ set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 # clock net (1,094 ps), so such a view counts as none; the routed tile's views
 # have a tree. A tap is chosen with its wire to the tile priced at what the
 # repaired wires took in a first tree, and the wire is then cut into buffered
-# lengths.
+# lengths. A branch moved farther than the express reach gets a line of
+# BUFx12f of its own instead, priced at what such lines took in the trials of
+# run r38, with stages short enough that the net repair leaves them alone.
 set tile_view_has_tree 1
-set clock_wire_delay 0.6
-set clock_wire_length 60
+set clock_wire_delay 0.4
+set clock_wire_length 100
+set clock_express_reach 150.0
+set clock_express_step 90.0
+set clock_express_delay 0.38
+set clock_express_buffer BUFx12f_ASAP7_75t_SL

@@ -62,12 +62,28 @@ foreach inst [$block getInsts] {
   dict set tile_clocks $input $net
   incr tile_buffers
 }
+# Every clock gate takes the SLVT cell of its size, as the tree's buffers do,
+# so that gated and ungated branches scale alike between the corners.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+_ASAP7_75t_)R$} $master -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}SL]
+    incr swapped
+  }
+}
+puts "clock gates on SLVT: $swapped"
 set_dont_use $dont_use_cells
 unset_dont_use $repair_scan_flops
 repair_clock_inverters
+# The builder leaves the clock gates' own trees out of its balance. Counted
+# in, it delayed the whole register tree by seven buffers (190 ps at SS in run
+# r36) to meet the gated branches, which the balance passes below move up the
+# tree instead.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load \
+  -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 proc typical_slew {pin} {
@@ -233,6 +249,39 @@ set clock_balance_bound 30.0
 set clock_tap_buffer [lindex $clock_buffers 0]
 set clock_tap_delay 20.0
 set clock_tap_fanout 4
+# A branch that moves far, mostly a gated tree of the output or merge stage
+# fed from the spine's north, gets a line of strong buffers of its own,
+# down the spine first and then across, one every express step. Left to the
+# net repair, such a line of 870 um took 0.59 ps/um at SS instead of the
+# 0.4 that it was priced at, and the output stage's registers stayed 131 ps
+# late (trials of run r38).
+proc express_line {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dbu $::dbu
+  set rise [expr {abs($y1 - $y0) / double($dbu)}]
+  set reach [expr {$rise + abs($x1 - $x0) / double($dbu)}]
+  set count [expr {int($reach / $::clock_express_step)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $::clock_express_step}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * round($along * $dbu)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * round(($along - $rise) * $dbu)}]
+      set y $y1
+    }
+    set stage [odb::dbInst_create $::block [$::db findMaster $::clock_express_buffer] ${name}_$index]
+    set next [odb::dbNet_create $::block ${name}_${index}_net]
+    $next setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $next
+    $stage setLocation [expr {int($x)}] [expr {int($y)}]
+    $stage setPlacementStatus PLACED
+    set net $next
+  }
+  return $net
+}
 proc ancestors {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -248,6 +297,7 @@ proc ancestors {iterm} {
 }
 proc balance_pass {pass tiles target} {
   global clock_wire_delay clock_balance_bound insertion clock_tap_buffer clock_tap_delay clock_tap_fanout
+  global clock_express_reach clock_express_delay clock_express_buffer
   lassign [ungated_tree] taps branches
   set points {}
   foreach tap $taps {
@@ -284,7 +334,8 @@ proc balance_pass {pass tiles target} {
         continue
       }
       set reach [distance $tap_point $point]
-      set cost [expr {abs($tap_arrival + $clock_tap_delay + $clock_wire_delay * $reach + $own - $target)}]
+      set per_micron [expr {$reach > $clock_express_reach ? $clock_express_delay : $clock_wire_delay}]
+      set cost [expr {abs($tap_arrival + $clock_tap_delay + $per_micron * $reach + $own - $target)}]
       if {$best eq {} || $cost < [lindex $best 0]} {
         set best [list $cost $index $reach]
       }
@@ -299,13 +350,18 @@ proc balance_pass {pass tiles target} {
     if {[dict get $tap_use $inst] >= $clock_tap_fanout} {
       set points [lreplace $points $index $index]
     }
-    set buffer [odb::dbInst_create $::block [$::db findMaster $clock_tap_buffer] clock_tap_${pass}_$moved]
+    set express [expr {$reach > $clock_express_reach}]
+    set master [$::db findMaster [expr {$express ? $clock_express_buffer : $clock_tap_buffer}]]
+    set buffer [odb::dbInst_create $::block $master clock_tap_${pass}_$moved]
     set output [odb::dbNet_create $::block clock_tap_${pass}_${moved}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
     [$buffer findITerm Y] connect $output
     $buffer setLocation {*}$tap_point
     $buffer setPlacementStatus PLACED
+    if {$express} {
+      set output [express_line $output $tap_point $point clock_express_${pass}_$moved]
+    }
     $iterm disconnect
     $iterm connect $output
     incr moved
@@ -356,8 +412,9 @@ proc trim_round {round} {
   set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {get_property $pin arrival_max_rise}]
   set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   lassign [ungated_tree] taps branches
-  set added 0
-  set trimmed 0
+  # Every branch is timed before the first edit. Timed between edits, the
+  # timer's levels went stale on a lockup latch and it stopped (STA-2300).
+  set early {}
   foreach inst $branches {
     set sinks [branch_sinks $inst]
     if {![llength $sinks]} {
@@ -365,9 +422,14 @@ proc trim_round {round} {
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {sink_arrival $sink}]] / [llength $sinks]}]
     set count [expr {int(($target - $mean) / $clock_tap_delay)}]
-    if {$target - $mean <= $clock_trim_bound || $count < 1} {
-      continue
+    if {$target - $mean > $clock_trim_bound && $count >= 1} {
+      lappend early [list $inst $mean $count]
     }
+  }
+  set added 0
+  set trimmed 0
+  foreach item $early {
+    lassign $item inst mean count
     set input [branch_input $inst]
     set point [centre $inst]
     for {set index 0} {$index < $count} {incr index} {
@@ -395,6 +457,56 @@ trim_round 2
 detailed_placement
 estimate_parasitics -placement
 trim_round 3
+detailed_placement
+
+# A leaf net whose registers see more clock slew than the limit, less 10 ps,
+# gives its farther half of the loads to a copy of its buffer at their
+# centre, fed from the same net as the buffer. In trial T5 of run r38 one
+# such net of the north merge stage reached a register 50 um from its buffer
+# at 67.3 ps at typical, and a stronger buffer took that only to 65.8 ps.
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [centre $inst]
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set worst [expr {max($worst, [typical_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [distance $source [list $x $y]] $x $y]
+  }
+  if {$worst <= $clock_slew_limit - 10.0 || [llength $loads] < 2} {
+    continue
+  }
+  set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$split]
+  set output [odb::dbNet_create $block clock_split_${split}_net]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr split
+  puts [format "clock split %s: %.1f ps at its loads, %d of %d loads to %s" [$inst getName] $worst [llength $far] [llength $loads] [$copy getName]]
+}
+puts "clock nets split: $split"
 detailed_placement
 
 # The tree's cells are fixed, so that later legalizations move only logic.
