@@ -407,7 +407,11 @@ and ``build/handoff/vps_tile/``. The integrator gets, for each level:
 * ``<level>.lef``, the abstract, with the pins and the supply straps.
 * ``<level>_slow.lib``, ``<level>_typical.lib`` and ``<level>_fast.lib``, the
   timing models of mode ``func``, each written in a session with its corner
-  alone and without drivers on the ports.
+  alone and without drivers on the ports, and for each corner an early model
+  (``<level>_slow_early.lib`` and so on) for hold. Read the pair with
+  ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, or as the
+  maximum and minimum libraries of another timer. The early model differs
+  only at the outputs, whose arcs it takes from the shortest paths.
 * ``<level>.v``, the netlist without fill, tap and decap cells, and
   ``<level>_physical.v``, the netlist with them and with the supply
   connections. The top's netlists instantiate ``vps_tile`` and
@@ -428,11 +432,15 @@ project's own shift constraints 10,849 endpoints of the top had no clock in
 OpenSTA (r28). Free, the gates pass the clock as they do in test mode.
 
 ``make check-views`` compares the top's Liberty with the block's own timing of
-the same port paths on its netlist and SPEF. On r36 the views are optimistic
-at the outputs: hold by up to 37.9 ps at SS, 27.8 ps at TT and 21.6 ps at FF
-(``prim_ready``), because the model takes the late clock-to-output for hold
-too, and setup arcs differ by up to 24.9 ps (``rec_data1``). On r28 the hold
-figure was 29.2 ps at SS, and setup differed by up to 30.4 ps on outputs with
-a long wire beyond their last buffer, whose pin load the model leaves out. The check fails
-on these until the release run is measured, and an integrator timing with the
-Liberty views must keep that much margin at the top's outputs.
+the same port paths on its netlist and SPEF, setup against the corner's
+model and hold against its early model. On r37 no hold arc is optimistic,
+but 77 outputs at SS (124 at FF) differ by more than the 5 ps tolerance:
+outputs with a long wire beyond their last buffer, whose delay the model
+gives short by up to 22.8 ps at SS and 24.6 ps at FF (``rec_data1[72]``,
+76.5 ps of wire after a BUFx12f), so their setup arcs are optimistic by that
+much and their early arcs pessimistic. On r36, before the early models, hold
+was optimistic by up to 37.9 ps at SS (``prim_ready``), because the one model
+took the late clock-to-output for hold too, and the early paths see every
+cell's smallest pin capacitance, a quarter below its largest. The check fails
+on the long-wire outputs, and an integrator timing with the Liberty views
+must keep 25 ps of setup margin at the top's outputs.

@@ -4,10 +4,72 @@ set odb $::env(ODB)
 set view $::env(VIEW)
 set physical_types {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
 
+# The early liberty of a corner is its liberty with the output arcs of the
+# shortest paths. OpenSTA takes every pin's smallest capacitance on its early
+# paths, a quarter below its largest in the kit's cells, so clock-to-output
+# on the early paths came out 38 ps shorter at SS than the one arc of the
+# liberty, which is the late one (run r36). Its arcs are written with the
+# cells' capacitances at their smallest, and it is read with read_liberty
+# -min.
+proc capped_libraries {corner folder} {
+  global repair_vts
+  file mkdir $folder
+  set files {}
+  foreach lib [cell_libs $corner $repair_vts] {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set pattern {(rise|fall)_capacitance_range \(\s*([-0-9.eE+]+)\s*,\s*[-0-9.eE+]+\s*\)}
+    set count [regsub -all $pattern $text {\1_capacitance_range (\2, \2)} text]
+    set copy $folder/[file tail $lib]
+    set stream [open $copy w]
+    puts -nonewline $stream $text
+    close $stream
+    lappend files $copy
+  }
+  return $files
+}
+
+# every pin group of a liberty: name, first and last character
+proc pin_groups {text} {
+  set groups {}
+  set at 0
+  while {[regexp -indices -start $at {\n\s*pin\("([^"]+)"\)\s*\{} $text whole name]} {
+    set start [expr {[lindex $whole 0] + 1}]
+    set depth 1
+    set position [expr {[lindex $whole 1] + 1}]
+    while {$depth > 0} {
+      set open [string first "\{" $text $position]
+      set close [string first "\}" $text $position]
+      if {$close < 0} {
+        error "unbalanced pin group at character $start"
+      }
+      if {$open >= 0 && $open < $close} {
+        incr depth
+        set position [expr {$open + 1}]
+      } else {
+        incr depth -1
+        set position [expr {$close + 1}]
+      }
+    }
+    lappend groups [list [string range $text {*}$name] $start [expr {$position - 1}]]
+    set at $position
+  }
+  return $groups
+}
+
 # timing corners: liberty, parasitics, and at the slow corner the abstract and the netlists
-if {$view in {slow typical fast}} {
-  set corner $view
-  load_stage $odb $corner
+if {[regexp {^(slow|typical|fast)(_early)?$} $view -> corner early]} {
+  if {$early ne ""} {
+    read_db $odb
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib [concat [capped_libraries $corner $out_dir/capped_$corner] [macro_libs]] {
+      read_liberty $lib
+    }
+    read_block_views $corner
+  } else {
+    load_stage $odb $corner
+  }
   set_thread_count $::env(THREADS)
   set ::clock_tree_built 1
 
@@ -33,15 +95,53 @@ if {$view in {slow typical fast}} {
   # one extraction model serves every corner, so the slow session extracts
   # and the others read its SPEF
   set spef $out_dir/${top_module}_$corner.spef
-  if {$corner eq "slow"} {
+  if {$early eq "" && $corner eq "slow"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-  } else {
+  } elseif {$early eq ""} {
     file copy -force $out_dir/${top_module}_slow.spef $spef
   }
   read_spef $spef
 
   set library $out_dir/${top_module}_$corner.lib
+  if {$early ne ""} {
+    # the late liberty with each output pin's group from the early arcs
+    set shortest $out_dir/${top_module}_${corner}_shortest.lib
+    write_timing_model -library_name ${top_module}_${corner}_early -cell_name $top_module $shortest
+    set texts {}
+    foreach file [list $library $shortest] {
+      set stream [open $file]
+      lappend texts [read $stream]
+      close $stream
+    }
+    lassign $texts text arcs
+    set replacements {}
+    foreach group [pin_groups $arcs] {
+      lassign $group name start end
+      dict set replacements $name [string range $arcs $start $end]
+    }
+    set replaced 0
+    foreach group [lreverse [pin_groups $text]] {
+      lassign $group name start end
+      set body [string range $text $start $end]
+      if {![regexp {direction\s*:\s*output;} $body]} continue
+      if {![dict exists $replacements $name]} {
+        error "$shortest: no pin $name"
+      }
+      set text [string replace $text $start $end [dict get $replacements $name]]
+      incr replaced
+    }
+    if {![regsub "library \\(${top_module}_$corner\\)" $text "library (${top_module}_${corner}_early)" text]} {
+      error "$library: no library group"
+    }
+    set stream [open $out_dir/${top_module}_${corner}_early.lib w]
+    puts -nonewline $stream $text
+    close $stream
+    file delete $shortest
+    file delete -force $out_dir/capped_$corner
+    puts "handoff: $replaced output pins with early arcs"
+    exit
+  }
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $library
 
   # write_timing_model gives the supply ports as plain input pins, which a

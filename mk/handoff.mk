@@ -33,7 +33,7 @@ handoff-tile handoff-top: handoff-%: | $(CELL_LIBS)
 	done
 	@rm -rf $(HANDOFF_DIR)/vps_$*
 	@mkdir -p $(HANDOFF_DIR)/vps_$* $(HANDOFF_LOGS)
-	$(foreach view,slow typical fast func shift,$(call handoff_session,vps_$*,$(view)))
+	$(foreach view,slow slow_early typical typical_early fast fast_early func shift,$(call handoff_session,vps_$*,$(view)))
 	@cp $(HANDOFF_GDS_vps_$*) $(HANDOFF_DIR)/vps_$*/vps_$*.gds
 	@scripts/handoff_manifest.sh vps_$* $(HANDOFF_DIR)/vps_$* $(HANDOFF_ODB_vps_$*) $(HANDOFF_GDS_vps_$*) "$(HANDOFF_RUN)"
 

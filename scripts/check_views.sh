@@ -113,7 +113,7 @@ same_ports "$report_dir/lef_signal.ports" "$report_dir/netlist_slow.ports" LEF n
 # fifth of the setup uncertainty of 27 ps, which the integrator keeps for the
 # clock and not for the model. Input arcs are computed from this netlist and
 # SPEF and agree to the rounding; an output arc stands for the wire to the pin
-# by a load table.
+# by a load table. Hold is read from the early liberty of the corner.
 tolerance=5
 for corner in slow typical fast; do
   netlist=$report_dir/netlist_$corner.slack

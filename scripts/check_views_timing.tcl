@@ -26,7 +26,8 @@ if {$side in {netlist constraints}} {
   read_verilog [need $views/vps_top.v]
   link_design vps_top
 } else {
-  read_liberty [need $views/vps_top_$corner.lib]
+  read_liberty -max [need $views/vps_top_$corner.lib]
+  read_liberty -min [need $views/vps_top_${corner}_early.lib]
   set cell [get_lib_cells -quiet vps_top_$corner/vps_top]
   if {$cell eq ""} {
     puts "VIEWS FAIL vps_top_$corner.lib has no cell vps_top"
