@@ -6,11 +6,12 @@ Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
 uncertainty, scan flops and clock gates in. Up to r09 and in r14 the wires are
 estimated from placement and the clocks are ideal, with hold before repair.
 From r10 the clock tree is built and propagated, and hold is after repair.
-Figures of r13, r24, r33, r36's tile and the routed r26, r28 and r36 come
-from the sign-off command's whole run on the extracted layout, and r36's top
-was finished without its ECO. r30's routed row comes from its ECO's own
-extraction, setup after the clock pass and hold after the setup pass. Area is
-the cell area without taps, fill or decap.
+Figures of r13, r24, r33, r36's tile and the routed r26, r28, r36 and r37
+come from the sign-off command's whole run on the extracted layout. r36's
+top was finished without its ECO, and r37 is that top with the flow's ECO.
+r30's routed row comes from its ECO's own extraction, setup after the clock
+pass and hold after the setup pass. Area is the cell area without taps, fill
+or decap.
 
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 Run   Level Stage      WNS (ps)  TNS (ns)   Hold (ps) Overflow DRC count Area (um2)
@@ -74,6 +75,9 @@ r36   top   placement  -12.6     -0.026     +18.6     not run  not run   not run
 r36   top   clock tree -44.1     -1.5       -58.3     not run  not run   not run
 r36   top   global rt  -157.0    -18.3      -3.2      0        not run   not run
 r36   top   routed     -160.3    -20.3      -44.1     0        0         8,750.7
+r37   top   ECO        -210.7    -28.1      -2.7      0        0         9,214.5
+r38   top   clock tree -44.6     -0.49      -26.9     not run  not run   not run
+r38   top   global rt  -132.3    -14.9      -5.3      0        not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -132,3 +136,9 @@ Records:
 * :doc:`r36-top-hold-fence` covers both levels rebuilt from an empty build
   folder with the hold registers fenced and the handshake pins moved, the
   tile's whole sign-off run, and the top's stages.
+* :doc:`r37-top-eco-route-all` covers the flow's ECO on r36's routed top,
+  which now routes the whole top again, and the top's whole sign-off run on
+  it.
+* :doc:`r38-top-clock-distribution` covers the top's tree trials from SLVT
+  cells with lines of their own for far branches, the tree of the flow that
+  came of them, and its global route.

@@ -12,20 +12,21 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 <img src="runs/img/tile_route_r33.png" alt="routed tile, run r33" width="160">
 
-The design is **not signed off**. The tile, rebuilt from an empty build
-folder on a new machine with the current flow, passes a whole run of the
+The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r36, the same figures as r33). The top
-does not: run r36 rebuilt it with the south rows' hold registers fenced at
-the spine's middle and the input's handshake pins beside its logic, routed
-it without a violation and finished it without its ECO, and the sign-off
-command's whole run on that layout passes static IR drop (1.43%), routing,
-DRC and LVS but fails setup (-160.3 ps), hold (-44.1 ps), port-register skew
-and data slew, each listed in `signoff/pending` with its figure and cause.
-The input paths set the setup: at about 900 ps of clock insertion the hold
-buffers that they need take their setup with them. The RTL is frozen at
-commit 2379c00.
+does not: run r37 finished r36's routed top with the flow's ECO, which now
+routes the whole top again, and the sign-off command's whole run on it
+passes static IR drop (1.45%), routing, electrical checks, DRC and LVS but
+fails setup (-210.7 ps), hold (-2.7 ps at FF) and the port-register bound
+(51 registers), each listed in `signoff/pending` with its figure and cause.
+The input paths set the setup: with the clock about 900 ps deep, the hold
+buffers that they need at FF take their setup at SS with them. The flow's
+clock tree has since been rebuilt from SLVT cells (run r38, commit bec9b22),
+which takes the top's mean insertion from 896 to 603 ps and its setup after
+global routing from -157.0 to -132.3 ps, but r38 has not yet been through
+its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
 
-<img src="runs/img/top_route_r36.png" alt="routed top, run r36, without its ECO" width="90">
+<img src="runs/img/top_route_r37.png" alt="routed top, run r37" width="90">
 
 ## Targets and results
 
@@ -38,30 +39,30 @@ commit 2379c00.
 | Tile static IR drop | 1% inside the tile | 0.49% (3.4 mV) at 14.7 mW | r36 (as r33), sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
 | Top setup at placement, handshake pins at the spine's end | 909 ps | -12.6 ps, ideal clocks | r36 |
-| Top after its clock tree | slack at least 0 | -44.1 ps setup (SS), -58.3 ps hold (FF), mean insertion 896.0 ps | r36, estimated wires |
-| Top after global routing | slack at least 0, no overflow | -157.0 ps setup (SS), -3.2 ps hold (FF), 0 overflow | r36, routed estimates after the repairs on them |
-| Top after detailed routing, own extraction | slack at least 0 | -171.6 ps setup (SS), -44.1 ps hold (FF) | r36, finished without the ECO |
-| Top setup and hold, extracted | slack at least 0 | -160.3 ps setup (SS), -44.1 ps hold (FF), the same hold in `shift` | r36 without the ECO, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 278 of 1,288 beyond at SS, worst 101.2 ps (`rec_data1[123]`) | r36 without the ECO, sign-off run |
-| Top port registers after the ECO's clock pass, own extraction | within 45.5 ps of the mean clock | 5 beyond at SS (worst 45.7 ps), with changed nets on Steiner trees, not routed | r36, ECO passes run alone |
-| Clock-pin slew at typical | at most 60 ps | 50.7 ps, none over | r36, sign-off run |
-| Top routing | no violation | 0 router violations, 1 h 35 min at 32.1 GB | r36, sign-off run |
+| Top after its clock tree | slack at least 0 | -44.6 ps setup (SS), -26.9 ps hold (FF), mean insertion 603.2 ps (r36: 896.0) | r38, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -132.3 ps setup (SS), -5.3 ps hold (FF), 0 overflow | r38, routed estimates after the repairs on them |
+| Top after its ECO, own extraction | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), no slew violation | r37 (r36's tree), ECO route of the whole top in 1 h 54 min at 34.9 GB |
+| Top setup and hold, extracted | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), the same hold in `shift` | r37, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 51 of 1,288 beyond at SS, worst 49.2 ps late (input skid buffer), none at TT or FF | r37, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | none over (the clock check's slew items pass) | r37, sign-off run |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over (r36: 36 pins over 320 ps) | r37, sign-off run |
+| Top routing | no violation | 0 router violations | r37, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r33, sign-off run |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.73% | final databases of r36, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r36, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r36, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 0.76% | final databases of r37, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r37, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r37, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
-| Top static IR drop | 2% at the top | 1.43% on VSS (10.0 mV), 1.37% on VDD, each SRAM at 2 mW | r36, sign-off run |
+| Top static IR drop | 2% at the top | 1.45% on VSS (10.1 mV), 1.40% on VDD, each SRAM at 2 mW | r37, sign-off run |
 | Flat timing across both levels | slack at least 0 | -88.5 ps setup (SS), -45.7 ps hold (FF) in `func`; -65.0 ps hold in `shift` (SS); 0 drivers unannotated (9 unread AHB inputs named) | r28 with r24, `make check-flat-timing` |
-| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained; Liberty optimistic at outputs by up to 37.9 ps (hold), setup arcs off by up to 24.9 ps | r36, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: SIGNOFF FAIL (setup, hold, port registers, slew) | r36 |
+| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, no hold arc optimistic with the early Liberty views; setup arcs of 77 outputs with long pin wires optimistic by up to 22.8 ps at SS (24.6 ps at FF) | r37, `make check-views` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (setup, hold, port registers) | r37 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -109,7 +110,7 @@ of the RTL with four planted faults, each of which must fail its run.
 | `make check-bench-bad` | the benches on copies of the RTL with four planted faults, each of which must fail its run |
 | `make check-slvt check-record-depth` | SLVT share over both levels, register stages from tile pin to output register |
 | `make check-flat-timing` | both levels linked flat in OpenSTA with each copy's parasitics, both modes and corners |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC for each mode, manifest) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners with an early view each, netlists, SPEF, SDC for each mode, manifest) |
 | `make check-views` | the top's hand-off views read as an integrator reads them, ports compared, constraints and Liberty arcs checked |
 | `make model` | the Murphi models of the protocol and the pipeline |
 | `make bench` | the sign-off command's function checks of both levels |
@@ -137,21 +138,19 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-records of runs r28 to r36 give their causes. The main one is the clock
-distribution of the top. Its registers are clocked about 840 to 990 ps after
-the pin at SS (r36), and with 5% on-chip variation and no common path
-credited at a port, an input path may take at most about 164 ps at SS and
-must take at least about 63 ps at FF, which hold buffers stretch to about
-130 ps at SS. The hold repair on the routes therefore decides the input
-paths' setup: r36's global route ends at -157.0 ps through nine hold buffers
-on `prim_y[17]`. The trials of r31, r32 and r35 showed where a designed
-distribution has to start: six clock gates carry 370 to 383 registers each
-along 150 to 240 um of the spine (the output stage and the two merge stages),
-and the trees below them are the latest branches of the clock, so a trunk
-balanced by count, or SLVT buffers alone (139 ps less insertion in r35, but
-272 port registers outside the bound), made setup or skew worse than the
-flow's own tree. The register that returned tile 15's hold from beside the
-issue unit, the worst path of most trials, is now fenced at the spine's
-middle. The static IR drop and the router violation, open since r28, pass
-in r36's sign-off run. The hand-off views' Liberty is optimistic at the
-outputs (hold by up to 37.9 ps), which the integration notes state.
+records of runs r28 to r38 give their causes. The main one is the input's
+timing window. Port budgets count from a register near the mean clock
+arrival, and with 5% on-chip variation and no common path credited at a
+port, an input path must stay short at SS and long at FF. The hold repair
+decides the input's setup: in r37 the ECO's hold pass, which times the fast
+corner alone, put 13 hold buffers on `prim_y[11]` and left -210.7 ps. The
+tree of r38 (SLVT cells, the gates' own trees left out of the tree builder's
+balance, lines of their own for far branches) cut the mean insertion from
+896 to 603 ps and the global route's setup to -132.3 ps, but the input skid
+buffer, fed by a line that is mostly wire, reads 15 ps before its reference
+register at SS and 30 ps after it at FF, since a wire's delay does not scale
+with the corner, and eight hold buffers still take its setup. Its ECO and a
+whole sign-off run are next. The static IR drop, routing, DRC, LVS and the
+electrical checks pass in r37. The hand-off views' Liberty is no longer
+optimistic on hold, but outputs with a long wire beyond their last buffer
+get setup arcs up to 24.6 ps short, which the integration notes state.
