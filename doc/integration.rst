@@ -10,11 +10,11 @@ block, and what it receives from the flow. Ports and protocols are defined in
 the interface specification, and sizes and budgets are derived in the plan.
 
 Figures of the top come from run r28 and figures of the tile from run r24,
-except where a figure names run r36, the top's latest whole sign-off run,
-made on a layout finished without its ECO. Neither run passes the sign-off
-command at the top (r36: setup, hold, port-register skew and data slew), so
-the top's timing, power and IR-drop figures are to be updated from the
-release run.
+except where a figure names a later run: r36, a top finished without its
+ECO, or r37, the same top with the flow's ECO and the latest whole sign-off
+run. None of them passes the sign-off command at the top (r37: setup, hold
+and port-register skew), so the top's timing, power and IR-drop figures are
+to be updated from the release run.
 
 Corners are named as in the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V,
 25 C) and FF (0.77 V, 0 C).
@@ -142,8 +142,8 @@ the chip's grid feeds each strap that evenly.
 Level        Static drop            Share   Run
 ============ ====================== ======= =========================================
 ``vps_tile`` 0.49% (3.4 mV)         1%      r36, 14.65 mW
-``vps_top``  VDD 1.37% (9.6 mV),    2%      r36, 285.9 mW, to be updated from the
-             VSS 1.43% (10.0 mV)            release run
+``vps_top``  VDD 1.40% (9.8 mV),    2%      r37, 286.8 mW, to be updated from the
+             VSS 1.45% (10.1 mV)            release run
 ============ ====================== ======= =========================================
 
 Both analyses run at 0.70 V with the power of the workload below. In r28,
@@ -164,43 +164,53 @@ Port     Period             Domain
 The block's trees are built and balanced from its clock pins. The table gives
 the insertion delay that the chip sees, as the arrival at the registers' clock
 pins after the edge at the block's clock pin, driven by a BUFx4, in mode
-``func`` of r28's sign-off run. The ``clk`` figures include the 128 lockup
+``func`` of r37's sign-off run. The ``clk`` figures include the 128 lockup
 latches of the scan chains, which are the latest sinks. The flip-flops alone
-end at 881.5 ps at SS. The figures are to be updated from the release run.
+end at 960.2 ps at SS. The tree of run r38, not yet through a sign-off run,
+brings the mean at SS to about 600 ps.
 
 ======== ====== ========= ============== ========== =========
 Clock    Corner Registers Earliest (ps)  Mean (ps)  Latest
                                                     (ps)
 ======== ====== ========= ============== ========== =========
-``clk``  SS     8,874     721.6          828.5      925.4
-``clk``  TT     8,874     551.6          632.5      712.8
-``clk``  FF     8,874     453.7          523.2      594.1
-``hclk`` SS     105       69.3           75.8       82.5
-``hclk`` TT     105       50.9           56.8       63.2
-``hclk`` FF     105       40.5           46.4       53.1
+``clk``  SS     8,874     851.1          909.1      1,019.4
+``clk``  TT     8,874     647.8          692.1      762.6
+``clk``  FF     8,874     530.6          571.2      624.7
+``hclk`` SS     105       66.8           75.1       83.2
+``hclk`` TT     105       48.9           56.2       63.9
+``hclk`` FF     105       38.8           45.8       53.7
 ======== ====== ========= ============== ========== =========
 
 Every port budget counts from the mean arrival of its clock, so the chip's
-tree must reach the ``clk`` pin 828.5 ps (SS) earlier than the neighbours'
-registers that face the block's ports, and the ``hclk`` pin 75.8 ps earlier.
+tree must reach the ``clk`` pin 909.1 ps (SS) earlier than the neighbours'
+registers that face the block's ports, and the ``hclk`` pin 75.1 ps earlier.
 The budgets also assume every port register within 5% of the period (45.5 ps)
-of the mean. In r28, 169 of the 1,333 port registers miss that at SS, and the
-worst (``rec_data1[117]``) is clocked at 737.2 ps, 91.3 ps before the mean.
+of the mean. In r37, 51 of the 1,288 port registers miss that at SS, all
+late, and the worst (``u_input.u_skid.storage[1][42]``) is clocked at
+958.4 ps, 49.2 ps after the mean.
 
 The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins, and they are written without a
-driver on any pin. The top's views have not been written from r28, so their
-figures are to be updated from the release run. The tile's views of r24 give
-its ``clk`` pin these figures (rising edge), against 234.4 to 311.1 ps at its
-registers in its own sign-off run at SS:
+driver on any pin. The views of r37 (tile as r33) give these figures
+(rising edge). The top's figures lie 230 to 310 ps below the arrivals of the
+sign-off run in the table above, a difference that has not been traced, so an
+integrator balancing the chip's tree should take the table's. The tile's
+registers are clocked 234.4 to 311.1 ps after its pin in its own sign-off run
+at SS (r24).
 
-======= ======================== ========================
-Corner  min_clock_tree_path (ps) max_clock_tree_path (ps)
-======= ======================== ========================
-slow    195.5                    284.1
-typical 148.6                    213.6
-fast    121.5                    172.8
-======= ======================== ========================
+========= ======= ======================== ========================
+Pin       Corner  min_clock_tree_path (ps) max_clock_tree_path (ps)
+========= ======= ======================== ========================
+top clk   slow    619.4                    707.7
+top clk   typical 474.1                    548.2
+top clk   fast    393.5                    460.3
+top hclk  slow    54.8                     75.1
+top hclk  typical 41.3                     59.2
+top hclk  fast    33.6                     50.7
+tile clk  slow    195.5                    283.9
+tile clk  typical 148.6                    213.4
+tile clk  fast    121.6                    172.8
+========= ======= ======================== ========================
 
 Ports and budgets
 -----------------

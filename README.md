@@ -54,7 +54,7 @@ its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
 | SLVT share over both levels | at most 32% of cells | 0.76% | final databases of r37, `make check-slvt` |
 | Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r37, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,731 to 2,026 and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r37, `make check-scan-tile check-scan-top`, final netlists |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r37, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
