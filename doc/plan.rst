@@ -392,11 +392,13 @@ as above, SLVT gates, leaf split    603.2      503.1-667.1    89
 
 Without lines of their own, the output stage's gated trees stayed 131 ps late,
 because the net repair buffered their 870 um wires at 0.59 ps/um. The last
-row is the flow's. A wire-heavy branch, such as a line of its own, still
-scales less than a cell-heavy one between SS and FF, since the wire's delay
-does not change with the corner: the input skid buffer, fed by such a line,
-reads about 15 ps before its reference at SS and 30 ps after it at FF, and its
-hold repair sets the input's setup. The earlier trials (runs r31, r32 and
+row is the flow's. The input skid buffer, fed by such a line, reads about
+15 ps before its reference at SS and 30 ps after it at FF, and its hold repair
+sets the input's setup. A wire-heavy branch scales less than a cell-heavy one
+between SS and FF, since a wire's delay does not change with the corner,
+which is the likely cause. Kept off such lines (trial T7), the input's
+registers came out late at both corners, later still at FF, and setup after
+global routing fell to -221.6 ps. The earlier trials (runs r31, r32 and
 r35) built trunks down the spine, split by load or by count, and trees
 balanced to a percentile. They failed on the six clock gates that carry 370
 to 383 registers each along 150 to 240 um of the spine (the output stage and

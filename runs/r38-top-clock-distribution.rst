@@ -3,8 +3,8 @@ Top clock distribution from SLVT cells r38
 
 Run r38 builds the top's clock tree anew on r36's placement, which the flow
 reproduces exactly (the same ``place.odb``), with the tile's views of r36.
-Trials T1 to T6 ran the tree stage in a scratch folder on 3 to 6 threads
-beside r37's ECO route. The flow of commit bec9b22 is trial T6, and its own
+Trials T1 to T7 ran the tree stage in a scratch folder on 3 to 6 threads
+beside r37's ECO route and r38's detailed route. The flow of commit bec9b22 is trial T6, and its own
 run on 8 threads (``make grt-top`` in a separate build folder) gave T6's
 figures again.
 
@@ -93,9 +93,9 @@ The worst setup path after global routing is still an input path,
 ``prim_y[21]`` into the input skid buffer through eight hold buffers
 (-132.3 ps). The skid buffer is fed by a line of its own, which is mostly
 wire, and a wire's delay does not change with the corner while a cell's
-does. So the skid buffer reads about 15 ps before its reference register
-(a replay-buffer register on a gated branch) at SS and about 30 ps after it
-at FF:
+does, which is the likely cause. The skid buffer reads about 15 ps before
+its reference register (a replay-buffer register on a gated branch) at SS
+and about 30 ps after it at FF:
 
 .. code-block:: none
 
@@ -103,9 +103,21 @@ at FF:
    FF, hold:   reference 372.4 ps (early), skid buffer 441.9 ps (late)
 
 The hold need at FF, 83.4 ps from the pin, then takes the buffers that the
-setup at SS cannot spare. The SLVT gates did not change this. A branch for
-the input's registers with the same share of wire and cells as the gated
-branches around the mean, or no line of its own at all for them, is the next
-step, and the flow's other branches on lines of their own need the same
-look.
+setup at SS cannot spare. The SLVT gates did not change this.
+
+Trial T7 kept every branch with a register behind an input port (456
+registers) off lines of its own, so that such a branch could move only to a
+tap within 150 um. It left those branches late: at the tree stage 359 port
+registers beyond the bound (the clipper's skid buffer 83.2 ps late), hold
+-24.2 ps at SS and -53.4 ps at FF, setup -58.5 ps, and at global route
+-221.6 ps of setup, ``prim_y[0]`` into the input skid buffer through 13 hold
+buffers. The skid buffer, late at SS by about 40 ps against its reference,
+was later still at FF, so a branch without a line of its own did not scale
+alike either. T7 is not adopted.
+
+The next step is a branch for the input's registers that matches, cell for
+cell and wire for wire, the gated branches around the mean, so that the
+corners move it alike. The flow's other branches on lines of their own need
+the same look. r38's routed figures
+follow below.
 
