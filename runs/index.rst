@@ -10,7 +10,8 @@ Figures of r13, r24, r33, r36's tile and the routed r26, r28, r36 and r37
 come from the sign-off command's whole run on the extracted layout. r36's
 top was finished without its ECO, and r37 is that top with the flow's ECO.
 r30's routed row comes from its ECO's own extraction, setup after the clock
-pass and hold after the setup pass. Area is the cell area without taps, fill
+pass and hold after the setup pass, and r38's from the flow's own extraction
+of the routed top without its ECO. Area is the cell area without taps, fill
 or decap.
 
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
@@ -78,6 +79,7 @@ r36   top   routed     -160.3    -20.3      -44.1     0        0         8,750.7
 r37   top   ECO        -210.7    -28.1      -2.7      0        0         9,214.5
 r38   top   clock tree -44.6     -0.49      -26.9     not run  not run   not run
 r38   top   global rt  -132.3    -14.9      -5.3      0        not run   not run
+r38   top   routed     -130.6    -21.7      -43.0     0        not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:

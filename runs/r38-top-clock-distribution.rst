@@ -121,3 +121,39 @@ corners move it alike. The flow's other branches on lines of their own need
 the same look. r38's routed figures
 follow below.
 
+Detailed route
+--------------
+
+The flow's run of the new tree was routed on 8 threads (``make route-top``
+in its own build folder) beside the trials and CI, in 5,649 s at 33.0 GB,
+clean at its sixth pass (20,069, 4,282, 3,229, 184, 11 and 0 violations).
+It was finished from the routed database without the ECO (``final.odb`` with
+``FINAL_FROM_vps_top=route``, for this record only), and its own extraction
+reads (``reports/final_summary.txt``):
+
+.. code-block:: none
+
+   slow   worst setup -130.631622 ps  worst hold -9.236389 ps
+   fast   worst setup 34.356186 ps  worst hold -42.976788 ps
+   total setup slack   -21745.6 ps
+   total hold slack     -5747.8 ps
+
+=============================== ============= =============
+Routed, own extraction, no ECO  r36           r38
+=============================== ============= =============
+Setup at SS (ps)                -171.6        -130.6
+Setup TNS (ns)                  -22.3         -21.7
+Hold at SS / FF (ps)            -20.2/-44.1   -9.2/-43.0
+Detailed route                  95 min,       94 min,
+                                32.1 GB       33.0 GB
+=============================== ============= =============
+
+The worst setup path is still ``prim_y[21]`` into the input skid buffer, the
+worst hold path at FF runs from row 7's ``pop_q[1]`` into tile 15, and 88
+pins are over the 320 ps slew limit (worst 359.3 ps), which the ECO's slew
+repair is for. The ECO and a whole sign-off run were not made on r38.
+
+.. image:: img/top_route_r38.png
+   :alt: routed top of run r38, before the ECO
+   :width: 120
+

@@ -23,8 +23,8 @@ The input paths set the setup: with the clock about 900 ps deep, the hold
 buffers that they need at FF take their setup at SS with them. The flow's
 clock tree has since been rebuilt from SLVT cells (run r38, commit bec9b22),
 which takes the top's mean insertion from 896 to 603 ps and its setup after
-global routing from -157.0 to -132.3 ps, but r38 has not yet been through
-its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
+detailed routing, by the flow's own extraction, from -171.6 to -130.6 ps,
+but r38 has not yet been through its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
 
 <img src="runs/img/top_route_r37.png" alt="routed top, run r37" width="90">
 
@@ -41,6 +41,7 @@ its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
 | Top setup at placement, handshake pins at the spine's end | 909 ps | -12.6 ps, ideal clocks | r36 |
 | Top after its clock tree | slack at least 0 | -44.6 ps setup (SS), -26.9 ps hold (FF), mean insertion 603.2 ps (r36: 896.0) | r38, estimated wires |
 | Top after global routing | slack at least 0, no overflow | -132.3 ps setup (SS), -5.3 ps hold (FF), 0 overflow | r38, routed estimates after the repairs on them |
+| Top after detailed routing, own extraction, no ECO | slack at least 0 | -130.6 ps setup (SS), -43.0 ps hold (FF); r36: -171.6 ps, -44.1 ps | r38, routed clean in 94 min at 33.0 GB |
 | Top after its ECO, own extraction | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), no slew violation | r37 (r36's tree), ECO route of the whole top in 1 h 54 min at 34.9 GB |
 | Top setup and hold, extracted | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), the same hold in `shift` | r37, sign-off run |
 | Top port registers | within 5% of the period (45.5 ps) of the mean clock | 51 of 1,288 beyond at SS, worst 49.2 ps late (input skid buffer), none at TT or FF | r37, sign-off run |
@@ -60,7 +61,7 @@ its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Top static IR drop | 2% at the top | 1.45% on VSS (10.1 mV), 1.40% on VDD, each SRAM at 2 mW | r37, sign-off run |
-| Flat timing across both levels | slack at least 0 | -88.5 ps setup (SS), -45.7 ps hold (FF) in `func`; -65.0 ps hold in `shift` (SS); 0 drivers unannotated (9 unread AHB inputs named) | r28 with r24, `make check-flat-timing` |
+| Flat timing across both levels | slack at least 0 | -188.8 ps setup (SS), -44.1 ps hold (FF) in `func`; -17.8 ps hold in `shift` (FF); 0 drivers unannotated | r36 with its tile, `make check-flat-timing` (not rerun on r37) |
 | Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, no hold arc optimistic with the early Liberty views; setup arcs of 77 outputs with long pin wires optimistic by up to 22.8 ps at SS (24.6 ps at FF) | r37, `make check-views` |
 | SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (setup, hold, port registers) | r37 |
 
