@@ -107,5 +107,16 @@ long wire beyond their last buffer the model gives short by up to 24.6 ps;
 no hold arc is optimistic any more (r36: 37.9 ps at SS). ``make
 check-views-bad`` still fails on its dropped pin as it must.
 
-Not run on r37: the flat timing check (its 26 minutes at 12.8 GB did not fit
-beside run r38's stages), so its pending row keeps r36's figures.
+Both levels linked flat (``make check-flat-timing``, 1,805 s at 12.8 GB)
+read, with every driver annotated:
+
+.. code-block:: none
+
+   flat timing: func  slow setup   -233.2 ps  hold     21.5 ps  unannotated 0  FAIL
+   flat timing: func  fast setup     40.8 ps  hold     -2.7 ps  unannotated 0  FAIL
+   flat timing: shift slow setup   4399.4 ps  hold     33.1 ps  unannotated 0  pass
+   flat timing: shift fast setup   4665.9 ps  hold      2.1 ps  unannotated 0  pass
+
+Setup is the same input path, 22.5 ps worse than in the sign-off run, which
+times the tiles by their Liberty views. Shift now passes (r36: -17.8 ps of
+hold at FF).

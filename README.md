@@ -61,7 +61,7 @@ but r38 has not yet been through its ECO and a sign-off run. The RTL is frozen a
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Top static IR drop | 2% at the top | 1.45% on VSS (10.1 mV), 1.40% on VDD, each SRAM at 2 mW | r37, sign-off run |
-| Flat timing across both levels | slack at least 0 | -188.8 ps setup (SS), -44.1 ps hold (FF) in `func`; -17.8 ps hold in `shift` (FF); 0 drivers unannotated | r36 with its tile, `make check-flat-timing` (not rerun on r37) |
+| Flat timing across both levels | slack at least 0 | -233.2 ps setup (SS), -2.7 ps hold (FF) in `func`; `shift` passes (+2.1 ps hold at FF); 0 drivers unannotated | r37 with its tile, `make check-flat-timing` |
 | Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, no hold arc optimistic with the early Liberty views; setup arcs of 77 outputs with long pin wires optimistic by up to 22.8 ps at SS (24.6 ps at FF) | r37, `make check-views` |
 | SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (setup, hold, port registers) | r37 |
 
