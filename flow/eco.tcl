@@ -45,7 +45,29 @@ if {$pass eq "check"} {
 }
 set stage_name [file rootname [file tail [expr {$output ne {} ? $output : $input}]]]
 
-load_stage $input $corner
+# The hold repair can also load the slow corner, so that it sees setup there
+# and puts no hold buffer on a path that would then miss setup. With the fast
+# corner alone, r37's hold pass put 13 buffers on the input path of prim_y[11]
+# and took its setup at the slow corner from -53.0 ps to -210.7 ps.
+set corners [list $corner]
+if {$pass eq "hold" && $step eq "repair" && [info exists eco_hold_corners]} {
+  set corners $eco_hold_corners
+}
+if {[llength $corners] == 1} {
+  load_stage $input $corner
+} else {
+  read_db $input
+  define_corners {*}$corners
+  source $platform_dir/liberty_suppressions.tcl
+  foreach view_corner $corners {
+    foreach lib [concat [cell_libs $view_corner $repair_vts] [macro_libs]] {
+      read_liberty -corner $view_corner $lib
+    }
+    if {[info exists ::env(TILE_VIEW_DIR)] && "vps_tile" in $blackbox_modules} {
+      read_liberty -corner $view_corner $::env(TILE_VIEW_DIR)/vps_tile_$view_corner.lib
+    }
+  }
+}
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 set db [ord::get_db]
@@ -323,11 +345,20 @@ proc extract_routes {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::spef
 }
+proc read_spef_corners {} {
+  if {[llength $::corners] == 1} {
+    read_spef $::spef
+    return
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $::spef
+  }
+}
 proc read_routes {sdc} {
   estimate_parasitics -placement
-  read_spef $::spef
+  read_spef_corners
   read_constraints $sdc
-  read_spef $::spef
+  read_spef_corners
 }
 
 # worst slack, total and failing endpoints of a check, and the slew misses
@@ -474,23 +505,62 @@ if {$done && !$edited} {
 # it is. In trials on r28's routes, buffers in front of the driver changed the
 # long net that feeds it and its neighbours, which then timed on a Steiner tree
 # and turned 157 early port registers into 128 late ones, and buffers behind
-# it that took all of its loads delayed whole subtrees and made 46 late. A late
-# register keeps its clock: a stronger driver loaded the one before it, whose
-# other branches came later, and did not fit beside its neighbours.
+# it that took all of its loads delayed whole subtrees and made 46 late.
+#
+# Late port registers move one stage up first. A stronger driver loaded the
+# one before it, whose other branches came later, and did not fit beside its
+# neighbours. So the port registers of a buffer whose port registers sit late
+# on average are taken off it and put on the net that feeds it, unless the
+# earliest of them would then pass the target early. The buffer keeps its
+# other loads. On r38's routes the 137 late port registers sat on 13 leaf
+# buffers, eight of them behind one buffer that repair had put on the output
+# stage's gated clock.
+proc clock_groups {registers} {
+  set branches {}
+  set pins {}
+  foreach item [port_offsets $registers] {
+    lassign $item iterm offset
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend branches $driver $offset
+      dict lappend pins $driver $iterm
+    }
+  }
+  return [list $branches $pins]
+}
+if {$pass eq "clock" && [info exists eco_lift_late] && $eco_lift_late} {
+  lassign [clock_groups $registers] branches pins
+  set lifted 0
+  dict for {driver values} $branches {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$offset <= $eco_port_skew_target || [tcl::mathfunc::min {*}$values] - $eco_clock_step <= -$eco_port_skew_target} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set upstream [[$inst findITerm A] getNet]
+    if {$upstream eq "NULL" || [$upstream getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [dict get $pins $driver] {
+      $iterm disconnect
+      $iterm connect $upstream
+      incr lifted
+    }
+  }
+  destroy_changed_wires
+  read_routes $::env(SDC_FILE)
+  lassign [port_skew [port_offsets $registers]] beyond worst early late
+  puts [format "eco: %d late port registers one stage up, %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, new nets on Steiner trees" \
+    $lifted $beyond $eco_port_skew_bound $early $late $worst]
+}
 if {$pass eq "clock"} {
   set step_master [$db findMaster [lindex $clock_buffers 0]]
   set added 0
   for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
-    set branches {}
-    set pins {}
-    foreach item [port_offsets $registers] {
-      lassign $item iterm offset
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict lappend branches $driver $offset
-        dict lappend pins $driver $iterm
-      }
-    }
+    lassign [clock_groups $registers] branches pins
     dict for {driver values} $branches {
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       if {$offset >= -$eco_port_skew_target || [tcl::mathfunc::max {*}$values] + $eco_clock_step >= $eco_port_skew_target} {

@@ -4,3 +4,9 @@
 # pass, with about 20,000 of 73,000 nets among kept wires, while the whole
 # top's detailed route of r36 ended clean in 95 minutes at 32.1 GB.
 set eco_route_all 1
+
+# hold repair sees setup at the slow corner
+set eco_hold_corners {slow fast}
+
+# late port registers move one stage up in the clock pass
+set eco_lift_late 1
