@@ -333,6 +333,48 @@ proc split_scan_enables {cell limit} {
   puts "eco: $split scan enable nets split"
 }
 
+# An output whose last buffer sits far from its pin gets a buffer at the pin.
+# Repair before the ECO had taken the port buffers of 460 of the top's 971
+# outputs and driven the pins from up to 120 um away, and the timing model,
+# which lumps the wire behind a port's driver, gave those outputs up to
+# 24.6 ps less delay than the block's own timing (run r37). The buffers come
+# with the hold pass, after the setup repair, which would otherwise take them
+# out again.
+proc buffer_far_outputs {master_name reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set far 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master eco_port_buffer_$name]
+    set inner [odb::dbNet_create $block eco_port_net_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    incr far
+  }
+  puts "eco: $far outputs driven from beyond $reach_um um get a buffer at the pin"
+}
+
 # routed parasitics
 # The placement estimate sets up the estimator, which then times every net
 # that a repair changes on a Steiner tree. extract_parasitics annotates
@@ -470,6 +512,9 @@ if {$pass eq "setup"} {
       [$block findNet port_net_$name] rename port_net_$escaped
     }
   }
+}
+if {$pass eq "hold" && [info exists eco_port_buffer_reach]} {
+  buffer_far_outputs $port_buffer $eco_port_buffer_reach
 }
 destroy_changed_wires
 if {$step eq "extract"} {
