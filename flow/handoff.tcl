@@ -31,10 +31,10 @@ proc capped_libraries {corner folder} {
 }
 
 # every pin group of a liberty: name, first and last character
-proc pin_groups {text} {
+proc pin_groups {text {head pin}} {
   set groups {}
   set at 0
-  while {[regexp -indices -start $at {\n\s*pin\("([^"]+)"\)\s*\{} $text whole name]} {
+  while {[regexp -indices -start $at "\\n\\s*${head}\\((\"\[^\"\]*\")?\\)\\s*\\\{" $text whole name]} {
     set start [expr {[lindex $whole 0] + 1}]
     set depth 1
     set position [expr {[lindex $whole 1] + 1}]
@@ -52,7 +52,7 @@ proc pin_groups {text} {
         set position [expr {$close + 1}]
       }
     }
-    lappend groups [list [string range $text {*}$name] $start [expr {$position - 1}]]
+    lappend groups [list [string trim [string range $text {*}$name] \"] $start [expr {$position - 1}]]
     set at $position
   }
   return $groups
@@ -143,12 +143,63 @@ if {[regexp {^(slow|typical|fast)(_early)?$} $view -> corner early]} {
     exit
   }
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $library
-
-  # write_timing_model gives the supply ports as plain input pins, which a
-  # reader would want driven, so they are rewritten as pg_pins
   set stream [open $library]
   set text [read $stream]
   close $stream
+
+  # write_timing_model gives a clock pin's insertion as the network delay of
+  # the sinks with the least and the most latency, which at the top are tile
+  # clock pins, and leaves out the tile's own tree behind them. That put the
+  # top's figures 230 to 310 ps below its registers' arrivals at SS (run
+  # r37). The arcs get the whole latency, the tiles' trees included, and the
+  # network delay that they held must match the report's. The model is
+  # written without the on-chip variation derates, so they are reset here too.
+  unset_timing_derate
+  foreach group [lreverse [pin_groups $text]] {
+    lassign $group name start end
+    set body [string range $text $start $end]
+    if {![regexp {clock\s*:\s*true;} $body]} continue
+    tee -variable report [list report_clock_latency -clock [get_clocks $name] -include_internal_latency -digits 5]
+    set latencies {}
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+        set pair $from$to
+        set network {}
+      } elseif {[regexp {^\s*([-0-9.]+)\s+network latency } $line -> value]} {
+        lappend network $value
+      } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> low high]} {
+        if {[llength $network] != 2} {
+          error "clock $name: no network latency before the latency of $pair"
+        }
+        dict set latencies $pair [list min [list [lindex $network 0] $low] max [list [lindex $network 1] $high]]
+      }
+    }
+    foreach arc [lreverse [pin_groups $body timing]] {
+      lassign $arc - arc_start arc_end
+      set arc_text [string range $body $arc_start $arc_end]
+      if {![regexp {timing_type\s*:\s*(min|max)_clock_tree_path;} $arc_text -> bound]} continue
+      set negative [regexp {timing_sense\s*:\s*negative_unate;} $arc_text]
+      foreach edge {rise fall} {
+        set pair [expr {$negative ? "[dict get {rise fall fall rise} $edge]$edge" : "$edge$edge"}]
+        set pattern "(cell_$edge\\(scalar\\)\\s*\\\{\\s*values\\(\")(\[-0-9.eE+\]+)(\"\\);)"
+        if {![regexp $pattern $arc_text -> - written]} continue
+        if {![dict exists $latencies $pair]} {
+          error "clock $name: no latency of $pair in the report"
+        }
+        lassign [dict get $latencies $pair $bound] network latency
+        if {abs($written - $network) > 0.01} {
+          error "clock $name: $bound $pair arc holds $written, the report's network latency is $network"
+        }
+        regsub $pattern $arc_text "\\1$latency\\3" arc_text
+      }
+      set body [string replace $body $arc_start $arc_end $arc_text]
+    }
+    set text [string replace $text $start $end $body]
+    puts "handoff: clock tree paths of $name with the latency behind its sinks"
+  }
+
+  # write_timing_model gives the supply ports as plain input pins, which a
+  # reader would want driven, so they are rewritten as pg_pins
   if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);\n} $text line voltage]} {
     error "$library: no nom_voltage"
   }
