@@ -375,6 +375,40 @@ proc buffer_far_outputs {master_name reach_um} {
   puts "eco: $far outputs driven from beyond $reach_um um get a buffer at the pin"
 }
 
+# nets from the data inputs to their first registers
+proc input_cone_nets {skip} {
+  set block [ord::get_db_block]
+  set seen {}
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $skip && [$bterm getNet] ne "NULL"} {
+      lappend front [$bterm getNet]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $seen]
+}
+
 # routed parasitics
 # The placement estimate sets up the estimator, which then times every net
 # that a repair changes on a Steiner tree. extract_parasitics annotates
@@ -576,6 +610,7 @@ proc clock_groups {registers} {
 if {$pass eq "clock" && [info exists eco_lift_late] && $eco_lift_late} {
   lassign [clock_groups $registers] branches pins
   set lifted 0
+  set removed 0
   dict for {driver values} $branches {
     set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     if {$offset <= $eco_port_skew_target || [tcl::mathfunc::min {*}$values] - $eco_clock_step <= -$eco_port_skew_target} {
@@ -594,12 +629,20 @@ if {$pass eq "clock" && [info exists eco_lift_late] && $eco_lift_late} {
       $iterm connect $upstream
       incr lifted
     }
+    # a buffer left without loads goes, since the router stops on a net
+    # without guides (DRT-0222)
+    set net [$driver getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
   destroy_changed_wires
   read_routes $::env(SDC_FILE)
   lassign [port_skew [port_offsets $registers]] beyond worst early late
-  puts [format "eco: %d late port registers one stage up, %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, new nets on Steiner trees" \
-    $lifted $beyond $eco_port_skew_bound $early $late $worst]
+  puts [format "eco: %d late port registers one stage up, %d buffers left without loads removed, %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, new nets on Steiner trees" \
+    $lifted $removed $beyond $eco_port_skew_bound $early $late $worst]
 }
 if {$pass eq "clock"} {
   set step_master [$db findMaster [lindex $clock_buffers 0]]
@@ -659,7 +702,25 @@ if {$pass eq "clock"} {
   } elseif {[info exists shift_sdc]} {
     # hold in each mode under its own constraints
     repair_design -slew_margin $eco_slew_margin
+    # The nets between the data inputs and their first registers are left
+    # alone in mode func. Hold repair judges a driver's setup by the best of
+    # its loads, and with both corners loaded it still put 11 buffers on
+    # prim_y[15]'s path to the input skid buffer, taking its setup at SS from
+    # about +20 ps to -176.9 ps (r39's first hold pass). A hold miss that
+    # remains on such a path is a miss of the input's window, which the
+    # hold repair cannot close without breaking setup.
+    set input_nets {}
+    if {[info exists eco_hold_keep_inputs] && $eco_hold_keep_inputs} {
+      set input_nets [input_cone_nets [concat $clock_ports {rst_n hresetn scan_en test_mode}]]
+      foreach net $input_nets {
+        $net setDoNotTouch 1
+      }
+      puts "eco: [llength $input_nets] nets behind the data inputs kept out of the hold repair"
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+    foreach net $input_nets {
+      $net setDoNotTouch 0
+    }
     read_routes $shift_sdc
     # OpenSTA passes no clock through a clock gate whose test enable is held
     # at 1, which leaves every gated flop out of shift timing, so test_mode is

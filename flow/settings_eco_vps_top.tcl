@@ -13,3 +13,6 @@ set eco_lift_late 1
 
 # outputs whose last buffer is farther from the pin get one at the pin
 set eco_port_buffer_reach 20
+
+# the data inputs' paths keep their setup in mode func
+set eco_hold_keep_inputs 1
