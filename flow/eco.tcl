@@ -375,14 +375,20 @@ proc buffer_far_outputs {master_name reach_um} {
   puts "eco: $far outputs driven from beyond $reach_um um get a buffer at the pin"
 }
 
-# nets from the data inputs to their first registers
-proc input_cone_nets {skip} {
+# nets from the inputs that match the patterns to their first registers
+proc input_cone_nets {patterns} {
   set block [ord::get_db_block]
   set seen {}
   set front {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $skip && [$bterm getNet] ne "NULL"} {
-      lappend front [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend front [$bterm getNet]
+        break
+      }
     }
   }
   while {[llength $front]} {
@@ -407,6 +413,36 @@ proc input_cone_nets {skip} {
     set front $next
   }
   return [dict values $seen]
+}
+
+# hold buffers of this session between the inputs that match the patterns
+# and their first registers, each replaced by a wire from its input net
+proc remove_input_hold_buffers {patterns} {
+  set buffers {}
+  foreach net [input_cone_nets $patterns] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $::placed [$inst getName]] && [string match hold* [$inst getName]]} {
+        dict set buffers [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [dict size $buffers]
 }
 
 # routed parasitics
@@ -702,31 +738,25 @@ if {$pass eq "clock"} {
   } elseif {[info exists shift_sdc]} {
     # hold in each mode under its own constraints
     repair_design -slew_margin $eco_slew_margin
-    # The nets between the data inputs and their first registers are left
-    # alone in mode func. Hold repair judges a driver's setup by the best of
-    # its loads, and with both corners loaded it still put 11 buffers on
-    # prim_y[15]'s path to the input skid buffer, taking its setup at SS from
-    # about +20 ps to -176.9 ps (r39's first hold pass). A hold miss that
-    # remains on such a path is a miss of the input's window, which the
-    # hold repair cannot close without breaking setup.
-    set input_nets {}
-    if {[info exists eco_hold_keep_inputs] && $eco_hold_keep_inputs} {
-      set input_nets [input_cone_nets [concat $clock_ports {rst_n hresetn scan_en test_mode}]]
-      foreach net $input_nets {
-        $net setDoNotTouch 1
-      }
-      puts "eco: [llength $input_nets] nets behind the data inputs kept out of the hold repair"
-    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
-    foreach net $input_nets {
-      $net setDoNotTouch 0
-    }
     read_routes $shift_sdc
     # OpenSTA passes no clock through a clock gate whose test enable is held
     # at 1, which leaves every gated flop out of shift timing, so test_mode is
     # left free here and the gates pass the clock.
     unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+    # The hold buffers that the repair put between the data inputs and their
+    # first registers are taken out again. Hold repair judges a driver's
+    # setup by the best of its loads, and with both corners loaded it put 11
+    # buffers on prim_y[15]'s path to the input skid buffer, taking its setup
+    # at SS from about +20 ps to -177.9 ps (run r39). Marked dont_touch, the
+    # nets got the buffers all the same. A hold miss left on such a path is a
+    # miss of the input's window, which hold buffers cannot close at FF
+    # without costing about three times their delay at SS.
+    if {[info exists eco_hold_keep_inputs]} {
+      set removed [remove_input_hold_buffers $eco_hold_keep_inputs]
+      puts "eco: $removed hold buffers behind the inputs $eco_hold_keep_inputs taken out again"
+    }
     read_routes $::env(SDC_FILE)
   } else {
     # hold with both scan pins free, so that the shift paths are repaired too

@@ -14,5 +14,7 @@ set eco_lift_late 1
 # outputs whose last buffer is farther from the pin get one at the pin
 set eco_port_buffer_reach 20
 
-# the data inputs' paths keep their setup in mode func
-set eco_hold_keep_inputs 1
+# The main clock's data inputs keep their setup: hold buffers on their paths
+# come out again after the hold repair. The AHB inputs have 1.2 ns inside and
+# the scan inputs a shift clock of 10 ns, so their hold buffers stay.
+set eco_hold_keep_inputs {prim_* clip_ready reissue_* rec_credit*}
