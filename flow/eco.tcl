@@ -415,14 +415,52 @@ proc input_cone_nets {patterns} {
   return [dict values $seen]
 }
 
+# whether every path into a net starts at an input that matches the patterns
+proc fed_by_inputs_only {net patterns} {
+  set seen {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [llength [lmap pattern $patterns {expr {[string match $pattern [$bterm getName]] ? 1 : [continue]}}]] == 0} {
+          return 0
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        return 0
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return 1
+}
+
 # hold buffers of this session between the inputs that match the patterns
-# and their first registers, each replaced by a wire from its input net
+# and their first registers, each replaced by a wire from its input net. A
+# buffer that a path from a register also passes stays, since a register's
+# hold at the output stage shares nets with rec_credit's paths (r39).
 proc remove_input_hold_buffers {patterns} {
   set buffers {}
   foreach net [input_cone_nets $patterns] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![dict exists $::placed [$inst getName]] && [string match hold* [$inst getName]]} {
+      if {[$iterm isInputSignal] && ![dict exists $::placed [$inst getName]] && [string match hold* [$inst getName]]
+          && [fed_by_inputs_only [$iterm getNet] $patterns]} {
         dict set buffers [$inst getName] $inst
       }
     }
