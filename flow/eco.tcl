@@ -658,16 +658,12 @@ if {$done && !$edited} {
 # it is. In trials on r28's routes, buffers in front of the driver changed the
 # long net that feeds it and its neighbours, which then timed on a Steiner tree
 # and turned 157 early port registers into 128 late ones, and buffers behind
-# it that took all of its loads delayed whole subtrees and made 46 late.
-#
-# Late port registers move one stage up first. A stronger driver loaded the
-# one before it, whose other branches came later, and did not fit beside its
-# neighbours. So the port registers of a buffer whose port registers sit late
-# on average are taken off it and put on the net that feeds it, unless the
-# earliest of them would then pass the target early. The buffer keeps its
-# other loads. On r38's routes the 137 late port registers sat on 13 leaf
-# buffers, eight of them behind one buffer that repair had put on the output
-# stage's gated clock.
+# it that took all of its loads delayed whole subtrees and made 46 late. A late
+# register keeps its clock: a stronger driver loaded the one before it, whose
+# other branches came later, and did not fit beside its neighbours. Moved one
+# stage up onto the net that fed its leaf buffer (run r39), the late output
+# registers of the output stage's second gated clock read 240 ps of clock slew
+# at TT and came out up to 89 ps late at SS once routed.
 proc clock_groups {registers} {
   set branches {}
   set pins {}
@@ -680,43 +676,6 @@ proc clock_groups {registers} {
     }
   }
   return [list $branches $pins]
-}
-if {$pass eq "clock" && [info exists eco_lift_late] && $eco_lift_late} {
-  lassign [clock_groups $registers] branches pins
-  set lifted 0
-  set removed 0
-  dict for {driver values} $branches {
-    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$offset <= $eco_port_skew_target || [tcl::mathfunc::min {*}$values] - $eco_clock_step <= -$eco_port_skew_target} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set upstream [[$inst findITerm A] getNet]
-    if {$upstream eq "NULL" || [$upstream getFirstOutput] eq "NULL"} {
-      continue
-    }
-    foreach iterm [dict get $pins $driver] {
-      $iterm disconnect
-      $iterm connect $upstream
-      incr lifted
-    }
-    # a buffer left without loads goes, since the router stops on a net
-    # without guides (DRT-0222)
-    set net [$driver getNet]
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-  destroy_changed_wires
-  read_routes $::env(SDC_FILE)
-  lassign [port_skew [port_offsets $registers]] beyond worst early late
-  puts [format "eco: %d late port registers one stage up, %d buffers left without loads removed, %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, new nets on Steiner trees" \
-    $lifted $removed $beyond $eco_port_skew_bound $early $late $worst]
 }
 if {$pass eq "clock"} {
   set step_master [$db findMaster [lindex $clock_buffers 0]]

@@ -8,9 +8,6 @@ set eco_route_all 1
 # hold repair sees setup at the slow corner
 set eco_hold_corners {slow fast}
 
-# late port registers move one stage up in the clock pass
-set eco_lift_late 1
-
 # outputs whose last buffer is farther from the pin get one at the pin
 set eco_port_buffer_reach 20
 
