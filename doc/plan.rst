@@ -405,6 +405,19 @@ to 383 registers each along 150 to 240 um of the spine (the output stage and
 the two merge stages), whose trees are the deepest branches and were late
 under every trunk.
 
+After routing, the ECO's clock pass delays early port registers behind
+buffers at their driver. On r38's routes all 137 port registers beyond
+45.5 ps were late instead, on 13 leaf buffers: eight behind a buffer that
+the net repair had put on the output stage's second gated clock, and the
+clipper ports' leaves at the north-east corner at the end of a line. Run
+r39 moved them one stage up, onto the nets that fed their leaf buffers,
+which its estimate took to none beyond. Routed, those nets gave the output
+registers 240 ps of clock slew at TT and left 67 port registers late at SS,
+so the pass no longer does so. The late branches must come out of the tree
+stage instead. In r39 the tree's taps and the starts of its lines also put
+33 SLVT BUFx12f within 8 um of each other at one branch point of the spine,
+where the static drop reached 2.49% against the top's 2%.
+
 A tile needs its reset low for 4 cycles at its pins, because a gated stage
 sees its first clock edge only after the enable flop and the gate wrapper's own
 enable register have opened the gate.
@@ -444,6 +457,24 @@ The 318 ps of a primitive input covers the pin wire, its buffers and the
 setup of the input flop. The 500 ps of ``clip_ready`` covers a buffer tree to
 the about 100 clip output flops, their next-state multiplexers and the setup.
 The 1.2 ns of the AHB address phase covers the decode into three flops.
+
+A port budget counts from a reference register near the mean clock arrival,
+and no common path is credited between the reference's clock and a port
+register's. With 5% derates an input path therefore loses about a tenth of
+the insertion delay at SS, the reference's clock being late and the input
+register's early, and its hold check at FF loses the same share of the fast
+corner's insertion the other way round. A hold buffer (BUFx2, RVT) takes
+about 12 ps on the early paths at FF and 28 ps on the late paths at SS, so
+each picosecond of hold bought at FF costs about 2.4 of setup at SS. In the
+ECO of run r39 the hold repair put 11 buffers on the path from
+``prim_y[15]`` to the input skid buffer, which had about 20 ps of setup
+left, and took it to -177.9 ps. The ECO therefore takes hold buffers off the
+main clock's data inputs again after its hold repair, and what remains is a
+hold miss at FF on those inputs (-83.9 ps on 241 endpoints on the repair's
+own estimate). It closes
+only if the input registers' clock keeps step with the reference's between
+the corners, and a branch that is mostly wire does not, because a wire's
+delay does not scale with the corner.
 
 ``vps_tile`` has one clock and pins on its spine-facing edge only. Every tile
 input is registered inside the tile except ``out_pop``, which comes from the

@@ -7,8 +7,9 @@ uncertainty, scan flops and clock gates in. Up to r09 and in r14 the wires are
 estimated from placement and the clocks are ideal, with hold before repair.
 From r10 the clock tree is built and propagated, and hold is after repair.
 Figures of r13, r24, r33, r36's tile and the routed r26, r28, r36 and r37
-come from the sign-off command's whole run on the extracted layout. r36's
-top was finished without its ECO, and r37 is that top with the flow's ECO.
+come from the sign-off command's whole run on the extracted layout, as do
+r39's. r36's top was finished without its ECO, r37 is that top with the
+flow's ECO, and r39 is r38's routed top with the flow's ECO.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -80,6 +81,7 @@ r37   top   ECO        -210.7    -28.1      -2.7      0        0         9,214.5
 r38   top   clock tree -44.6     -0.49      -26.9     not run  not run   not run
 r38   top   global rt  -132.3    -14.9      -5.3      0        not run   not run
 r38   top   routed     -130.6    -21.7      -43.0     0        not run   not run
+r39   top   ECO        -46.3     -1.3       -65.9     0        0         9,103.2
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -144,3 +146,7 @@ Records:
 * :doc:`r38-top-clock-distribution` covers the top's tree trials from SLVT
   cells with lines of their own for far branches, the tree of the flow that
   came of them, and its global route.
+* :doc:`r39-top-eco-new-tree` covers r38's routed top through the flow's
+  ECO, with the hold repair on both corners and off the data inputs, outputs
+  buffered at their pins and a pass for late port registers, and the whole
+  sign-off run on it.

@@ -14,19 +14,17 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r36, the same figures as r33). The top
-does not: run r37 finished r36's routed top with the flow's ECO, which now
-routes the whole top again, and the sign-off command's whole run on it
-passes static IR drop (1.45%), routing, electrical checks, DRC and LVS but
-fails setup (-210.7 ps), hold (-2.7 ps at FF) and the port-register bound
-(51 registers), each listed in `signoff/pending` with its figure and cause.
-The input paths set the setup: with the clock about 900 ps deep, the hold
-buffers that they need at FF take their setup at SS with them. The flow's
-clock tree has since been rebuilt from SLVT cells (run r38, commit bec9b22),
-which takes the top's mean insertion from 896 to 603 ps and its setup after
-detailed routing, by the flow's own extraction, from -171.6 to -130.6 ps,
-but r38 has not yet been through its ECO and a sign-off run. The RTL is frozen at commit 2379c00.
+does not: run r39 took the top with its tree of SLVT cells (commit bec9b22,
+mean insertion at SS 663.6 ps against 909.1 ps before) through the flow's
+ECO, whose hold repair now sees the slow corner and leaves the main clock's
+data inputs alone. Its whole sign-off run reads setup -46.3 ps at SS
+(r37: -210.7 ps), but fails hold (-65.9 ps at FF, the input paths and the
+output stage), the port-register bound (67 registers), clock-pin slew at
+the output stage and static IR drop (2.49%) at a cluster of clock buffers,
+each listed in `signoff/pending` with its figure and cause. Routing, DRC,
+LVS and the electrical checks pass. The RTL is frozen at commit 2379c00.
 
-<img src="runs/img/top_route_r37.png" alt="routed top, run r37" width="90">
+<img src="runs/img/top_route_r39.png" alt="routed top, run r39" width="90">
 
 ## Targets and results
 
@@ -42,28 +40,28 @@ but r38 has not yet been through its ECO and a sign-off run. The RTL is frozen a
 | Top after its clock tree | slack at least 0 | -44.6 ps setup (SS), -26.9 ps hold (FF), mean insertion 603.2 ps (r36: 896.0) | r38, estimated wires |
 | Top after global routing | slack at least 0, no overflow | -132.3 ps setup (SS), -5.3 ps hold (FF), 0 overflow | r38, routed estimates after the repairs on them |
 | Top after detailed routing, own extraction, no ECO | slack at least 0 | -130.6 ps setup (SS), -43.0 ps hold (FF); r36: -171.6 ps, -44.1 ps | r38, routed clean in 94 min at 33.0 GB |
-| Top after its ECO, own extraction | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), no slew violation | r37 (r36's tree), ECO route of the whole top in 1 h 54 min at 34.9 GB |
-| Top setup and hold, extracted | slack at least 0 | -210.7 ps setup (SS), -2.7 ps hold (FF), the same hold in `shift` | r37, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 51 of 1,288 beyond at SS, worst 49.2 ps late (input skid buffer), none at TT or FF | r37, sign-off run |
-| Clock-pin slew at typical | at most 60 ps | none over (the clock check's slew items pass) | r37, sign-off run |
-| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over (r36: 36 pins over 320 ps) | r37, sign-off run |
-| Top routing | no violation | 0 router violations | r37, sign-off run |
+| Top after its ECO, own extraction | slack at least 0 | -46.3 ps setup (SS), -65.9 ps hold (FF), no slew violation; r37: -210.7 ps, -2.7 ps | r39, ECO route of the whole top in 1 h 44 min at 34.3 GB |
+| Top setup and hold, extracted | slack at least 0 | -46.3 ps setup (SS, 98 endpoints); hold -37.9 ps (SS), -44.2 ps (TT), -65.9 ps (FF, 259 endpoints), the same hold in `shift` | r39, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 67 of 1,288 beyond at SS (74 at FF), worst 89.2 ps late (`rec_data1[347]`); r37: 51 at SS | r39, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | 141 of 8,979 pins over, worst 240.5 ps (`rec_data1[347]`), the output registers that the ECO's clock pass had moved up a stage; r37: none over | r39, sign-off run |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over (r36: 36 pins over 320 ps) | r39, sign-off run |
+| Top routing | no violation | 0 router violations | r39, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r33, sign-off run |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.76% | final databases of r37, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r37, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r37, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 0.93% | final databases of r39, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r39, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r39, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
-| Top static IR drop | 2% at the top | 1.45% on VSS (10.1 mV), 1.40% on VDD, each SRAM at 2 mW | r37, sign-off run |
+| Top static IR drop | 2% at the top | 2.49% on VDD (17.4 mV), 2.33% on VSS, at 33 SLVT clock buffers within 8 um of each other in the spine; r37: 1.45% | r39, sign-off run |
 | Flat timing across both levels | slack at least 0 | -233.2 ps setup (SS), -2.7 ps hold (FF) in `func`; `shift` passes (+2.1 ps hold at FF); 0 drivers unannotated | r37 with its tile, `make check-flat-timing` |
-| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, no hold arc optimistic with the early Liberty views; setup arcs of 77 outputs with long pin wires optimistic by up to 22.8 ps at SS (24.6 ps at FF) | r37, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (setup, hold, port registers) | r37 |
+| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 4.5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r39, `make check-views` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (slack, clocks, ir) | r39 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -139,19 +137,21 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-records of runs r28 to r38 give their causes. The main one is the input's
+records of runs r28 to r39 give their causes. The main one is the input's
 timing window. Port budgets count from a register near the mean clock
 arrival, and with 5% on-chip variation and no common path credited at a
-port, an input path must stay short at SS and long at FF. The hold repair
-decides the input's setup: in r37 the ECO's hold pass, which times the fast
-corner alone, put 13 hold buffers on `prim_y[11]` and left -210.7 ps. The
-tree of r38 (SLVT cells, the gates' own trees left out of the tree builder's
-balance, lines of their own for far branches) cut the mean insertion from
-896 to 603 ps and the global route's setup to -132.3 ps, but the input skid
-buffer, fed by a line that is mostly wire, reads 15 ps before its reference
-register at SS and 30 ps after it at FF, since a wire's delay does not scale
-with the corner, and eight hold buffers still take its setup. Its ECO and a
-whole sign-off run are next. The static IR drop, routing, DRC, LVS and the
-electrical checks pass in r37. The hand-off views' Liberty is no longer
-optimistic on hold, but outputs with a long wire beyond their last buffer
-get setup arcs up to 24.6 ps short, which the integration notes state.
+port, an input path loses a tenth of the insertion delay on setup at SS and
+on hold at FF, and each picosecond of hold bought with buffers at FF costs
+about 2.4 of setup at SS. The flow now leaves that hold miss on the inputs
+rather than spend their setup (the plan, section Ports and budgets). The
+other misses of r39 have causes found in its sign-off run: the ECO removed
+hold buffers on the output registers' data nets along with the inputs'
+(kept since commit 6c03c2c), its clock pass moved late output registers onto
+a net that then read 240 ps of clock slew (taken out in commit 5af7d01),
+and the tree's balance passes put 33 SLVT clock buffers within 8 um of each
+other at one branch point, where the static drop reaches 2.49%. Both ECO
+fixes were tried on r39's hold pass alone, not yet through a route. A whole
+`make signoff` from an empty build folder takes about 8 hours on this
+machine, so no release run has been made. Each level is routed twice, once
+in its flow and once in its ECO, and the two detailed routes of the top take
+3.3 hours.
