@@ -171,13 +171,30 @@ paths compared for setup and 1,264 for hold at each corner, none more than
 22.8 ps). The top's ``clk`` arcs at SS read 509.9 and 826.7 ps with the
 tiles' trees (r37's views: 619.4 and 707.7 ps, without them).
 
+Both levels linked flat (``make check-flat-timing``, after the sign-off run)
+read, with every driver annotated:
+
+.. code-block:: none
+
+   flat timing: func  slow setup    -59.8 ps  hold     -1.9 ps  unannotated 0  FAIL
+       worst setup scan_in[34] -> u_input.u_skid.storage[0][69]$_DFFE_PP_/SI
+   flat timing: func  fast setup     87.2 ps  hold    -65.9 ps  unannotated 0  FAIL
+   flat timing: shift slow setup   4479.9 ps  hold     -7.3 ps  unannotated 0  FAIL
+   flat timing: shift fast setup   4677.9 ps  hold    -42.0 ps  unannotated 0  FAIL
+       worst hold prim_y[25] -> u_input.u_skid.storage[1][45]$_DFFE_PP_/D
+
+The worst setup in func is a scan input's path into a scan flop's scan
+input, which the sign-off run leaves out in that mode (the configuration's
+inserted scan ports). The shift hold at FF is the input skid buffer's: the
+ECO's removal runs after the hold repair of both modes, and a hold buffer on
+that path would cost its setup in func all the same, so it is the same
+window.
+
 What was not run
 ----------------
 
 * The ECO's changes that followed the run (commits 5af7d01 and 6c03c2c)
   were tried on the hold pass alone, not through a route or a sign-off run.
-* ``make check-flat-timing`` has not been run on r39; the pending row keeps
-  r37's figures.
 * ``make check-floorplan-top`` was not run again, since the floorplan is
   r36's.
 * The tile's views and hand-off views are r37's (tile as r33), not rebuilt.

@@ -59,7 +59,7 @@ LVS and the electrical checks pass. The RTL is frozen at commit 2379c00.
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Top static IR drop | 2% at the top | 2.49% on VDD (17.4 mV), 2.33% on VSS, at 33 SLVT clock buffers within 8 um of each other in the spine; r37: 1.45% | r39, sign-off run |
-| Flat timing across both levels | slack at least 0 | -233.2 ps setup (SS), -2.7 ps hold (FF) in `func`; `shift` passes (+2.1 ps hold at FF); 0 drivers unannotated | r37 with its tile, `make check-flat-timing` |
+| Flat timing across both levels | slack at least 0 | `func`: -59.8 ps setup (SS, `scan_in[34]` into a scan input), -65.9 ps hold (FF); `shift`: -42.0 ps hold (FF); 0 drivers unannotated (r37: -233.2 ps setup) | r39 with its tile, `make check-flat-timing` |
 | Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 4.5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r39, `make check-views` |
 | SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (slack, clocks, ir) | r39 |
 
