@@ -495,6 +495,26 @@ proc extract_routes {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::spef
 }
+
+# A level whose ECO starts from its global routes has no wires to extract
+# until the ECO's own route. Its passes time the global routes instead, made
+# afresh in the session that extracts, since the nets that the last pass
+# changed have lost their guides' meaning. On r38's top the global routes
+# read -132.3 ps of setup at SS and the detailed routes -122.9 ps.
+proc has_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc estimate_global_routes {} {
+  global congestion_iterations route_overflow reports
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/eco_extract_congestion.rpt -verbose {*}$route_overflow
+  estimate_parasitics -global_routing -spef_file $::spef
+}
 proc read_spef_corners {} {
   if {[llength $::corners] == 1} {
     read_spef $::spef
@@ -626,7 +646,11 @@ if {$pass eq "hold" && [info exists eco_port_buffer_reach]} {
 }
 destroy_changed_wires
 if {$step eq "extract"} {
-  extract_routes
+  if {[has_wires]} {
+    extract_routes
+  } else {
+    estimate_global_routes
+  }
   exit
 }
 

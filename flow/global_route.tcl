@@ -74,42 +74,45 @@ if {$repair_parasitics eq "placement" && $routed_repair} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-  # Hold too, in each mode. Timed on the routes themselves, each hold buffer
-  # would route its nets again, which is too slow here, so the routes are read
-  # back from a SPEF over the placement estimate and the nets that the repair
-  # changes keep Steiner trees. On the routes of run r28 that took hold at the
-  # fast corner from -25.4 to +10.0 ps in under a minute.
+  # Hold too, in each mode, where the level does not leave it to its ECO.
+  # Timed on the routes themselves, each hold buffer would route its nets
+  # again, which is too slow here, so the routes are read back from a SPEF
+  # over the placement estimate and the nets that the repair changes keep
+  # Steiner trees. On the routes of run r28 that took hold at the fast corner
+  # from -25.4 to +10.0 ps in under a minute.
   # The estimator writes one SPEF for each corner.
-  set spef $out_dir/grt_routes.spef
-  estimate_parasitics -global_routing -spef_file $spef
-  estimate_parasitics -placement
-  proc read_routes {} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner [file rootname $::spef]_$corner.spef
+  if {$routed_hold_repair} {
+    set spef $out_dir/grt_routes.spef
+    estimate_parasitics -global_routing -spef_file $spef
+    estimate_parasitics -placement
+    proc read_routes {} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $::spef]_$corner.spef
+      }
     }
+    read_routes
+    # The router follows the repair's changes from here on. Started only
+    # after it, the legalizer's moves of the new cells crashed the router
+    # (signal 11 in addDirtyNet, run r30).
+    global_route -start_incremental
+    rename design_is_routed design_is_routed_by_wires
+    proc design_is_routed {args} {
+      return 0
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+    read_constraints $shift_sdc
+    read_routes
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+    read_constraints $::env(SDC_FILE)
+    rename design_is_routed {}
+    rename design_is_routed_by_wires design_is_routed
+    foreach corner {slow fast} {
+      file delete [file rootname $spef]_$corner.spef
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
   }
-  read_routes
-  # The router follows the repair's changes from here on. Started only after
-  # it, the legalizer's moves of the new cells crashed the router (signal 11
-  # in addDirtyNet, run r30).
-  global_route -start_incremental
-  rename design_is_routed design_is_routed_by_wires
-  proc design_is_routed {args} {
-    return 0
-  }
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-  read_constraints $shift_sdc
-  read_routes
-  unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-  read_constraints $::env(SDC_FILE)
-  rename design_is_routed {}
-  rename design_is_routed_by_wires design_is_routed
-  foreach corner {slow fast} {
-    file delete [file rootname $spef]_$corner.spef
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 }
 check_placement -verbose
 global_connect

@@ -23,6 +23,12 @@ set routed_repair 1
 # (run r34). Without it the same tree read -71.2 ps of hold on the routes and
 # the stage ended at -146.6 ps of setup and +9.4 ps of hold at FF (r34j).
 set placement_hold_repair 0
+
+# Hold is left to the ECO, which starts from the global routes, loads the
+# slow corner beside the fast one and leaves the data inputs' paths alone.
+# Repaired here at the fast corner alone, hold took r38's setup on its global
+# routes from -59.2 to -132.3 ps.
+set routed_hold_repair 0
 set shift_sdc constraints/vps_top_shift.sdc
 set repair_scan_flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 

@@ -1,8 +1,8 @@
-# The ECO routes the whole top again from new guides. With the unchanged wires
-# kept, its route never ended on the top: in r30 the router stopped on a pin
-# without access (DRT-1231) and then ran out of memory at 35.7 GB in its third
-# pass, with about 20,000 of 73,000 nets among kept wires, while the whole
-# top's detailed route of r36 ended clean in 95 minutes at 32.1 GB.
+# The ECO starts from the top's global routes, and its route, from new guides
+# for every net, is the top's only detailed route. An ECO on the routed top
+# that kept the unchanged wires never ended: in r30 the router stopped on a
+# pin without access (DRT-1231) and then ran out of memory at 35.7 GB in its
+# third pass, with about 20,000 of 73,000 nets among kept wires.
 set eco_route_all 1
 
 # hold repair sees setup at the slow corner

@@ -282,6 +282,25 @@ proc express_line {net from to name} {
   }
   return $net
 }
+# point at a distance along the path from one point to another, down or up
+# first and then across, as the express lines run
+proc along_path {from to along_um} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set along [expr {round($along_um * $::dbu)}]
+  set rise [expr {abs($y1 - $y0)}]
+  if {$along <= $rise} {
+    return [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]]
+  }
+  set across [expr {min($along - $rise, abs($x1 - $x0))}]
+  return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $across}] $y1]
+}
+# A tap's new branch buffers stand apart along their branches' paths, 8 um
+# from the tap and 4 um more for each buffer before, up to 40 um. Placed at
+# the tap, 33 BUFx12f came within 8 um of one branch point and drew 2.49% of
+# static drop there (run r39).
+set clock_tap_spread {8.0 4.0 40.0}
+set tap_buffers {}
 proc ancestors {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -357,10 +376,15 @@ proc balance_pass {pass tiles target} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
     [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}$tap_point
+    lassign $::clock_tap_spread first step limit
+    set used [expr {[dict exists $::tap_buffers [$inst getName]] ? [dict get $::tap_buffers [$inst getName]] : 0}]
+    dict incr ::tap_buffers [$inst getName]
+    set slots [expr {int(($limit - $first) / $step) + 1}]
+    set start [along_path $tap_point $point [expr {min($first + ($used % $slots) * $step, $reach / 2.0)}]]
+    $buffer setLocation {*}$start
     $buffer setPlacementStatus PLACED
     if {$express} {
-      set output [express_line $output $tap_point $point clock_express_${pass}_$moved]
+      set output [express_line $output $start $point clock_express_${pass}_$moved]
     }
     $iterm disconnect
     $iterm connect $output

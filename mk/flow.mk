@@ -137,11 +137,15 @@ $(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/grt.odb FORCE
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.stamp
 	$(call run_stage,$*,route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
-# ECO on the routed database, one corner a session: the port registers' clock
-# branches, then setup and slew at the slow corner and hold at the fast one,
-# each pass extracting its input in a session of its own, then a route of the
-# changed nets alone and a check at each corner
+# ECO, one corner a session: the port registers' clock branches, then setup
+# and slew at the slow corner and hold at the fast one, each pass extracting
+# its input in a session of its own, then a route and a check at each corner.
+# The tile's ECO starts from its detailed routes and routes the changed nets
+# alone. The top's starts from its global routes and its route is the top's
+# only detailed route, since a second took 1.6 hours of the top's 4.8.
 ECO_RUN = SDC_FILE=constraints/$(1)_func.sdc $(OPENROAD_RUN) flow/eco.tcl
+ECO_FROM_vps_tile := route
+ECO_FROM_vps_top := grt
 
 # $(1) level, $(2) pass, $(3) input, $(4) output
 define eco_pass
@@ -149,11 +153,11 @@ $(call run_stage,$(1),eco_$(2)_extract,ECO_PASS=$(2) ECO_STEP=extract ECO_INPUT=
 $(call run_stage,$(1),eco_$(2)_repair,ECO_PASS=$(2) ECO_STEP=repair ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(call ECO_RUN,$(1)))
 endef
 
-$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/route.odb FORCE
+$(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/$$(ECO_FROM_$$*).odb FORCE
 	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/eco.tcl flow/settings_eco_$*.tcl flow/port_buffers.tcl $(BACKEND_COMMON) constraints/$*_func.sdc constraints/$*_shift.sdc,$(THREADS))
 
 $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/eco.stamp
-	$(call eco_pass,$*,clock,$(BUILD_DIR)/$*/route.odb,$(BUILD_DIR)/$*/eco_clock.odb)
+	$(call eco_pass,$*,clock,$(BUILD_DIR)/$*/$(ECO_FROM_$*).odb,$(BUILD_DIR)/$*/eco_clock.odb)
 	$(call eco_pass,$*,setup,$(BUILD_DIR)/$*/eco_clock.odb,$(BUILD_DIR)/$*/eco_setup.odb)
 	$(call eco_pass,$*,hold,$(BUILD_DIR)/$*/eco_setup.odb,$(BUILD_DIR)/$*/eco_hold.odb)
 	$(call run_stage,$*,eco_route,ECO_PASS=route ECO_INPUT=$(BUILD_DIR)/$*/eco_hold.odb ECO_OUTPUT=$@ $(call ECO_RUN,$*))
