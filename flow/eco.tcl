@@ -483,6 +483,77 @@ proc remove_input_hold_buffers {patterns} {
   return [dict size $buffers]
 }
 
+# Input paths that still miss hold get buffers at their own load pin, the
+# input of the last cell before the register, one at a time while the setup
+# through that pin keeps its margin at the slow corner. That pin leads to its
+# register alone, so the buffers leave the register's other paths, such as
+# the skid buffer's write enable, as they were. Where the last cell is the
+# port's own buffer, the register's data pin takes them. A buffer goes in
+# only where the setup through the pin would keep its margin after it, at the
+# first buffer's assumed cost and then at what the last one cost.
+proc pad_input_hold {patterns cell hold_margin setup_margin first_cost limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[input_hold_load $path $patterns] ne {}} {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set padded 0
+  set added 0
+  set stopped 0
+  foreach name $endpoints {
+    set count 0
+    set cost $first_cost
+    while {1} {
+      set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1] 0]
+      if {$path eq {} || [get_property $path slack] >= $hold_margin} {
+        break
+      }
+      set load [input_hold_load $path $patterns]
+      if {$load eq {}} {
+        incr stopped
+        break
+      }
+      set setup [get_property $load slack_max]
+      if {$count == $limit || $setup - $cost < $setup_margin} {
+        incr stopped
+        break
+      }
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set label eco_hold_pad_${padded}_$count
+      insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $load]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $label -net_name ${label}_net
+      incr count
+      set cost [expr {max($setup - [get_property $load slack_max], 1.0)}]
+    }
+    if {$count} {
+      incr padded
+      incr added $count
+    }
+  }
+  puts "eco: [llength $endpoints] input paths under the hold margin, $padded padded with $added buffers, $stopped stopped by setup, the limit or a register's path"
+}
+
+# the pin of a hold path from a matching input that takes its buffers, or
+# none for a path from elsewhere
+proc input_hold_load {path patterns} {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![llength [lmap pattern $patterns {expr {[string match $pattern $start] ? 1 : [continue]}}]]} {
+    return {}
+  }
+  set pins [lmap point [get_property $path points] {get_property $point pin}]
+  set load [lindex $pins end]
+  if {[llength $pins] >= 4} {
+    set input [lindex $pins end-2]
+    if {[get_property $input direction] eq "input" && ![string match port_buffer* [get_full_name [$input instance]]]} {
+      set load $input
+    }
+  }
+  return $load
+}
+
 # routed parasitics
 # The placement estimate sets up the estimator, which then times every net
 # that a repair changes on a Steiner tree. extract_parasitics annotates
@@ -779,6 +850,9 @@ if {$pass eq "clock"} {
       puts "eco: $removed hold buffers behind the inputs $eco_hold_keep_inputs taken out again"
     }
     read_routes $::env(SDC_FILE)
+    if {[info exists eco_hold_keep_inputs]} {
+      pad_input_hold $eco_hold_keep_inputs $eco_hold_pad_cell $eco_hold_margin $eco_setup_margin $eco_hold_pad_cost $eco_hold_pad_limit
+    }
   } else {
     # hold with both scan pins free, so that the shift paths are repaired too
     unset_case_analysis [get_ports scan_en]

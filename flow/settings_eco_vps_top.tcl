@@ -15,3 +15,9 @@ set eco_port_buffer_reach 20
 # come out again after the hold repair. The AHB inputs have 1.2 ns inside and
 # the scan inputs a shift clock of 10 ns, so their hold buffers stay.
 set eco_hold_keep_inputs {prim_* clip_ready reissue_* rec_credit*}
+
+# buffers at an input path's own load pin, the repair's hold buffer, whose
+# delay at SS is taken as 40 ps until one has been timed there
+set eco_hold_pad_cell BUFx2_ASAP7_75t_R
+set eco_hold_pad_cost 40.0
+set eco_hold_pad_limit 8
