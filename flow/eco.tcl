@@ -452,15 +452,20 @@ proc fed_by_inputs_only {net patterns} {
 
 # hold buffers of this session between the inputs that match the patterns
 # and their first registers, each replaced by a wire from its input net. A
-# buffer that a path from a register also passes stays, since a register's
-# hold at the output stage shares nets with rec_credit's paths (r39).
-proc remove_input_hold_buffers {patterns} {
+# buffer that a path from a register also passes stays while the setup
+# through it keeps the margin. Kept whole, such buffers on the skid buffer's
+# write enable, behind a gate of prim_valid and a register, took its setup to
+# -83.9 ps on placement wires (r40's first hold pass). Taken out whole, the
+# output registers lost the hold buffers that the paths from the spine
+# registers need, since their data nets lie in rec_credit's cone (r39).
+proc remove_input_hold_buffers {patterns setup_margin} {
   set buffers {}
   foreach net [input_cone_nets $patterns] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && ![dict exists $::placed [$inst getName]] && [string match hold* [$inst getName]]
-          && [fed_by_inputs_only [$iterm getNet] $patterns]} {
+          && ([fed_by_inputs_only [$iterm getNet] $patterns]
+              || [get_property [get_pins [$inst getName]/Y] slack_max] < $setup_margin)} {
         dict set buffers [$inst getName] $inst
       }
     }
@@ -842,11 +847,11 @@ if {$pass eq "clock"} {
     # setup by the best of its loads, and with both corners loaded it put 11
     # buffers on prim_y[15]'s path to the input skid buffer, taking its setup
     # at SS from about +20 ps to -177.9 ps (run r39). Marked dont_touch, the
-    # nets got the buffers all the same. A hold miss left on such a path is a
-    # miss of the input's window, which hold buffers cannot close at FF
-    # without costing about three times their delay at SS.
+    # nets got the buffers all the same. What hold such a path still misses
+    # is then padded at its own load pin, as far as its setup allows.
     if {[info exists eco_hold_keep_inputs]} {
-      set removed [remove_input_hold_buffers $eco_hold_keep_inputs]
+      read_routes $::env(SDC_FILE)
+      set removed [remove_input_hold_buffers $eco_hold_keep_inputs $eco_setup_margin]
       puts "eco: $removed hold buffers behind the inputs $eco_hold_keep_inputs taken out again"
     }
     read_routes $::env(SDC_FILE)
