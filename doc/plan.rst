@@ -416,7 +416,38 @@ registers 240 ps of clock slew at TT and left 67 port registers late at SS,
 so the pass no longer does so. The late branches must come out of the tree
 stage instead. In r39 the tree's taps and the starts of its lines also put
 33 SLVT BUFx12f within 8 um of each other at one branch point of the spine,
-where the static drop reached 2.49% against the top's 2%.
+where the static drop reached 2.49% against the top's 2%. A tap's new branch
+buffers therefore stand apart along their branches' paths, 8 um from the tap
+and 4 um more for each buffer before, up to 40 um, and a line starts from
+its buffer. On r40's tree the most SLVT BUFx12f and BUFx16f of the taps and
+lines in a square of 16 um fell from 32 to 22 (the builder's own buffers
+near the root, 124 in such a square, are not moved).
+
+Global routing puts the tree's vertical wires mostly on M5, whose
+resistance is 1.6 times M6's: the lines down the spine had 20,452 of their
+26,523 um on M5 in r40, each of their 90 um stages took 43 to 47 ps there
+against 35 ps on the estimate, and the output stage's port registers came
+out up to 80.5 ps late against a mean of 685.6 ps, where the tree's
+estimate had put them within 45.5 ps of 608.1 ps. Two changes of the tree
+stage were tried on r40's placement and judged on their global routes,
+and neither was kept:
+
+=================================== ================ ============ =================
+Tree                                Mean at SS (ps), Setup at SS, Port registers
+                                    tree / routes    routes (ps)  beyond 45.5 ps
+=================================== ================ ============ =================
+r40, wires priced on M6             608.1 / 685.6    -30.1        115 (97 late)
+vertical wires priced on M5         664.8 / 706.4    -72.4        85 (82 late)
+a port branch placed by its latest  605.7 / 677.5    -74.6        55 (43 late)
+port register
+=================================== ================ ============ =================
+
+Both cost setup on the input's control paths (``prim_valid`` into the skid
+buffer's count and write pointer), whose registers then sit earlier against
+the reference. Clock nets kept to M6 and M7 did not route: the global router
+still had overflow after its 30 extra iterations, then dropped the spacing
+rule of the replay buffer's gated clocks and started again, and the trial
+was stopped.
 
 A tile needs its reset low for 4 cycles at its pins, because a gated stage
 sees its first clock edge only after the enable flop and the gate wrapper's own
@@ -468,13 +499,21 @@ about 12 ps on the early paths at FF and 28 ps on the late paths at SS, so
 each picosecond of hold bought at FF costs about 2.4 of setup at SS. In the
 ECO of run r39 the hold repair put 11 buffers on the path from
 ``prim_y[15]`` to the input skid buffer, which had about 20 ps of setup
-left, and took it to -177.9 ps. The ECO therefore takes hold buffers off the
-main clock's data inputs again after its hold repair, and what remains is a
-hold miss at FF on those inputs (-83.9 ps on 241 endpoints on the repair's
-own estimate). It closes
-only if the input registers' clock keeps step with the reference's between
-the corners, and a branch that is mostly wire does not, because a wire's
-delay does not scale with the corner.
+left, and took it to -177.9 ps. The ECO therefore takes out again, after
+its hold repair, the hold buffers that it put on paths from the main clock's
+data inputs alone, and those on paths that a register shares where the
+setup through them is under 10 ps. Two such buffers, behind a gate of
+``prim_valid`` and a register on the skid buffer's write enable, had taken
+its setup to -83.9 ps on placement wires in r40's first hold pass. Each
+input path that still misses hold is then padded at its own load pin, the
+input of the last cell before its register, so that the buffers delay the
+data and not the register's write enable, one BUFx2 at a time while the
+setup through that pin keeps 10 ps. In r40 that padded 121 of 285 paths
+with 184 buffers. What remains is the window itself, where a path's setup
+at SS runs out before its hold at FF is met. It closes only if the input
+registers' clock keeps step with the reference's between the corners, and
+a branch that is mostly wire does not, because a wire's delay does not
+scale with the corner.
 
 ``vps_tile`` has one clock and pins on its spine-facing edge only. Every tile
 input is registered inside the tile except ``out_pop``, which comes from the

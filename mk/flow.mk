@@ -140,27 +140,36 @@ $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.stamp
 # ECO, one corner a session: the port registers' clock branches, then setup
 # and slew at the slow corner and hold at the fast one, each pass extracting
 # its input in a session of its own, then a route and a check at each corner.
-# The tile's ECO starts from its detailed routes and routes the changed nets
-# alone. The top's starts from its global routes and its route is the top's
-# only detailed route, since a second took 1.6 hours of the top's 4.8.
+# The tile's ECO starts from its detailed routes. The top's runs first on its
+# global routes, whose route is the top's first detailed route, and then on
+# those routes: routed once, r40 read -100.7 ps of setup at SS where the
+# global routes had given -26.5 ps.
 ECO_RUN = SDC_FILE=constraints/$(1)_func.sdc $(OPENROAD_RUN) flow/eco.tcl
 ECO_FROM_vps_tile := route
 ECO_FROM_vps_top := grt
+ECO_ROUTED_vps_tile = $(BUILD_DIR)/vps_tile/route.odb
+ECO_ROUTED_vps_top = $(BUILD_DIR)/vps_top/eco_global.odb
 
-# $(1) level, $(2) pass, $(3) input, $(4) output
+# $(1) level, $(2) pass, $(3) input, $(4) output, $(5) name of the round
 define eco_pass
-$(call run_stage,$(1),eco_$(2)_extract,ECO_PASS=$(2) ECO_STEP=extract ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(call ECO_RUN,$(1)))
-$(call run_stage,$(1),eco_$(2)_repair,ECO_PASS=$(2) ECO_STEP=repair ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(call ECO_RUN,$(1)))
+$(call run_stage,$(1),$(5)_$(2)_extract,ECO_PASS=$(2) ECO_STEP=extract ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(call ECO_RUN,$(1)))
+$(call run_stage,$(1),$(5)_$(2)_repair,ECO_PASS=$(2) ECO_STEP=repair ECO_INPUT=$(3) ECO_OUTPUT=$(4) $(call ECO_RUN,$(1)))
+endef
+
+# $(1) level, $(2) input, $(3) output, $(4) name of the round
+define eco_round
+$(call eco_pass,$(1),clock,$(2),$(BUILD_DIR)/$(1)/$(4)_clock.odb,$(4))
+$(call eco_pass,$(1),setup,$(BUILD_DIR)/$(1)/$(4)_clock.odb,$(BUILD_DIR)/$(1)/$(4)_setup.odb,$(4))
+$(call eco_pass,$(1),hold,$(BUILD_DIR)/$(1)/$(4)_setup.odb,$(BUILD_DIR)/$(1)/$(4)_hold.odb,$(4))
+$(call run_stage,$(1),$(4)_route,ECO_PASS=route ECO_INPUT=$(BUILD_DIR)/$(1)/$(4)_hold.odb ECO_OUTPUT=$(3) $(call ECO_RUN,$(1)))
 endef
 
 $(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/$$(ECO_FROM_$$*).odb FORCE
 	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/eco.tcl flow/settings_eco_$*.tcl flow/port_buffers.tcl $(BACKEND_COMMON) constraints/$*_func.sdc constraints/$*_shift.sdc,$(THREADS))
 
 $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/eco.stamp
-	$(call eco_pass,$*,clock,$(BUILD_DIR)/$*/$(ECO_FROM_$*).odb,$(BUILD_DIR)/$*/eco_clock.odb)
-	$(call eco_pass,$*,setup,$(BUILD_DIR)/$*/eco_clock.odb,$(BUILD_DIR)/$*/eco_setup.odb)
-	$(call eco_pass,$*,hold,$(BUILD_DIR)/$*/eco_setup.odb,$(BUILD_DIR)/$*/eco_hold.odb)
-	$(call run_stage,$*,eco_route,ECO_PASS=route ECO_INPUT=$(BUILD_DIR)/$*/eco_hold.odb ECO_OUTPUT=$@ $(call ECO_RUN,$*))
+	$(if $(filter grt,$(ECO_FROM_$*)),$(call eco_round,$*,$(BUILD_DIR)/$*/grt.odb,$(BUILD_DIR)/$*/eco_global.odb,eco_global))
+	$(call eco_round,$*,$(ECO_ROUTED_$*),$@,eco)
 	$(call run_stage,$*,eco_check_slow,ECO_PASS=check ECO_INPUT=$@ CORNER=slow $(call ECO_RUN,$*))
 	$(call run_stage,$*,eco_check_fast,ECO_PASS=check ECO_INPUT=$@ CORNER=fast $(call ECO_RUN,$*))
 

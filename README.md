@@ -101,7 +101,7 @@ of the RTL with four planted faults, each of which must fail its run.
 | `make cts-tile grt-tile route-tile eco-tile final-tile` | clock tree, global and detailed routing, the ECO on the routed tile, fill, netlist, SPEF and GDS |
 | `make abstract-tile` | the tile's LEF and Liberty views from its finished layout, one corner per session |
 | `make synth-top floorplan-top pdn-top gpl-top place-top cts-top` | the top's stages in `build/vps_top/` |
-| `make grt-top route-top eco-top final-top` | routing, the ECO on the routed top, fill and GDS |
+| `make grt-top eco-top final-top` | global routing, the ECO on the global routes and its detailed route, the ECO on those routes and the route again, fill and GDS (`make route-top` routes the global routes in detail without the ECO, for comparison) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the checks below |
 | `make check-floorplan-tile check-floorplan-top` | utilization, pin sides, keep-outs, channels and layers |
 | `make check-scan-tile check-scan-top` | scan shift simulation through every chain of the level's netlist |
