@@ -9,7 +9,10 @@ From r10 the clock tree is built and propagated, and hold is after repair.
 Figures of r13, r24, r33, r36's tile and the routed r26, r28, r36 and r37
 come from the sign-off command's whole run on the extracted layout, as do
 r39's. r36's top was finished without its ECO, r37 is that top with the
-flow's ECO, and r39 is r38's routed top with the flow's ECO.
+flow's ECO, and r39 is r38's routed top with the flow's ECO. r40's routed
+row is the first detailed route after the ECO's round on the global routes,
+from the ECO's own extraction, and its ECO row the sign-off run after the
+second round.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -82,6 +85,10 @@ r38   top   clock tree -44.6     -0.49      -26.9     not run  not run   not run
 r38   top   global rt  -132.3    -14.9      -5.3      0        not run   not run
 r38   top   routed     -130.6    -21.7      -43.0     0        not run   not run
 r39   top   ECO        -46.3     -1.3       -65.9     0        0         9,103.2
+r40   top   clock tree -70.2     -0.50      -19.7     not run  not run   not run
+r40   top   global rt  -30.1     -0.098     -43.0     0        not run   not run
+r40   top   routed     -100.7    -5.1       -75.2     0        not run   not run
+r40   top   ECO        -56.4     -0.85      -49.3     0        0         9,375.3
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -150,3 +157,7 @@ Records:
   ECO, with the hold repair on both corners and off the data inputs, outputs
   buffered at their pins and a pass for late port registers, and the whole
   sign-off run on it.
+* :doc:`r40-top-one-route` covers the top rebuilt from its tree with the ECO
+  on the global routes, its single detailed route, the second ECO round on
+  the detailed routes, two tree trials judged at global route, and the whole
+  sign-off run.

@@ -14,17 +14,17 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r36, the same figures as r33). The top
-does not: run r39 took the top with its tree of SLVT cells (commit bec9b22,
-mean insertion at SS 663.6 ps against 909.1 ps before) through the flow's
-ECO, whose hold repair now sees the slow corner and leaves the main clock's
-data inputs alone. Its whole sign-off run reads setup -46.3 ps at SS
-(r37: -210.7 ps), but fails hold (-65.9 ps at FF, the input paths and the
-output stage), the port-register bound (67 registers), clock-pin slew at
-the output stage and static IR drop (2.49%) at a cluster of clock buffers,
-each listed in `signoff/pending` with its figure and cause. Routing, DRC,
-LVS and the electrical checks pass. The RTL is frozen at commit 2379c00.
+does not: run r40 rebuilt it from its clock tree with the flow's ECO in two
+rounds, first on the global routes and then on the detailed routes, with a
+route after each (commit 699b192). Its whole sign-off run passes static IR
+drop (1.15%, r39: 2.49%), clock-pin slew, routing, DRC, LVS and the
+electrical checks, and reads hold -49.3 ps at FF (r39: -65.9 ps) and setup
+-56.4 ps at SS (r39: -46.3 ps), now on a scan input's path. Setup, hold and
+the port-register bound (73 output registers late) stay open, each listed in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+2379c00.
 
-<img src="runs/img/top_route_r39.png" alt="routed top, run r39" width="90">
+<img src="runs/img/top_route_r40.png" alt="routed top, run r40" width="90">
 
 ## Targets and results
 
@@ -37,31 +37,31 @@ LVS and the electrical checks pass. The RTL is frozen at commit 2379c00.
 | Tile static IR drop | 1% inside the tile | 0.49% (3.4 mV) at 14.7 mW | r36 (as r33), sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
 | Top setup at placement, handshake pins at the spine's end | 909 ps | -12.6 ps, ideal clocks | r36 |
-| Top after its clock tree | slack at least 0 | -44.6 ps setup (SS), -26.9 ps hold (FF), mean insertion 603.2 ps (r36: 896.0) | r38, estimated wires |
-| Top after global routing | slack at least 0, no overflow | -132.3 ps setup (SS), -5.3 ps hold (FF), 0 overflow | r38, routed estimates after the repairs on them |
-| Top after detailed routing, own extraction, no ECO | slack at least 0 | -130.6 ps setup (SS), -43.0 ps hold (FF); r36: -171.6 ps, -44.1 ps | r38, routed clean in 94 min at 33.0 GB |
-| Top after its ECO, own extraction | slack at least 0 | -46.3 ps setup (SS), -65.9 ps hold (FF), no slew violation; r37: -210.7 ps, -2.7 ps | r39, ECO route of the whole top in 1 h 44 min at 34.3 GB |
-| Top setup and hold, extracted | slack at least 0 | -46.3 ps setup (SS, 98 endpoints); hold -37.9 ps (SS), -44.2 ps (TT), -65.9 ps (FF, 259 endpoints), the same hold in `shift` | r39, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 67 of 1,288 beyond at SS (74 at FF), worst 89.2 ps late (`rec_data1[347]`); r37: 51 at SS | r39, sign-off run |
-| Clock-pin slew at typical | at most 60 ps | 141 of 8,979 pins over, worst 240.5 ps (`rec_data1[347]`), the output registers that the ECO's clock pass had moved up a stage; r37: none over | r39, sign-off run |
-| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over (r36: 36 pins over 320 ps) | r39, sign-off run |
-| Top routing | no violation | 0 router violations | r39, sign-off run |
+| Top after its clock tree | slack at least 0 | -70.2 ps setup (SS), -19.7 ps hold (FF), mean insertion 608.1 ps (r36: 896.0) | r40, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -30.1 ps setup (SS), -43.0 ps hold (FF, left to the ECO), 0 overflow; r38: -132.3 ps after hold repair at FF | r40, routed estimates after the repairs on them |
+| Top after the ECO on the global routes and one detailed route, own extraction | slack at least 0 | -100.7 ps setup (SS), -75.2 ps hold (FF) | r40, routed clean in 75 min at 35.1 GB |
+| Top after the ECO's second round and route, own extraction | slack at least 0 | -56.4 ps setup (SS, a scan input's path; -39.4 ps between registers), -49.3 ps hold (FF), no slew violation; r39: -46.3 ps, -65.9 ps | r40, second route in 77 min at 34.6 GB |
+| Top setup and hold, extracted | slack at least 0 | -56.4 ps setup (SS, 76 endpoints, `scan_in[56]` into a scan input); hold -11.1 ps (SS), -33.8 ps (TT), -49.3 ps (FF, 179 endpoints, the input skid buffer), the same hold in `shift` | r40, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 73 of 1,288 beyond at SS (67 at TT and FF), all late, worst 56.9 ps (`rec_data1[349]`); r39: 67, worst 89.2 ps | r40, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | none over (r39: 141 pins over, worst 240.5 ps) | r40, sign-off run |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over | r40, sign-off run |
+| Top routing | no violation | 0 router violations | r40, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r33, sign-off run |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.93% | final databases of r39, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r39, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r39, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 0.95% | final databases of r40, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r40, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r40, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
-| Top static IR drop | 2% at the top | 2.49% on VDD (17.4 mV), 2.33% on VSS, at 33 SLVT clock buffers within 8 um of each other in the spine; r37: 1.45% | r39, sign-off run |
-| Flat timing across both levels | slack at least 0 | `func`: -59.8 ps setup (SS, `scan_in[34]` into a scan input), -65.9 ps hold (FF); `shift`: -42.0 ps hold (FF); 0 drivers unannotated (r37: -233.2 ps setup) | r39 with its tile, `make check-flat-timing` |
-| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 4.5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r39, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (slack, clocks, ir) | r39 |
+| Top static IR drop | 2% at the top | 1.15% on VDD (8.06 mV, in the north band), 1.10% on VSS; r39: 2.49% at a cluster of clock buffers, now spread | r40, sign-off run |
+| Flat timing across both levels | slack at least 0 | `func`: -100.2 ps setup (SS, `scan_in[56]` into a scan input), +27.0 ps hold (SS), -38.2 ps hold (FF); `shift`: -41.0 ps hold (FF); 0 drivers unannotated (r39: -59.8 ps setup, -65.9 ps hold at FF) | r40 with its tile, `make check-flat-timing` |
+| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r40, `make check-views` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (slack, clocks; ir only for its pending row, which this landing removes) | r40 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -137,21 +137,18 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-records of runs r28 to r39 give their causes. The main one is the input's
+records of runs r28 to r40 give their causes. The main one is the input's
 timing window. Port budgets count from a register near the mean clock
 arrival, and with 5% on-chip variation and no common path credited at a
 port, an input path loses a tenth of the insertion delay on setup at SS and
 on hold at FF, and each picosecond of hold bought with buffers at FF costs
-about 2.4 of setup at SS. The flow now leaves that hold miss on the inputs
-rather than spend their setup (the plan, section Ports and budgets). The
-other misses of r39 have causes found in its sign-off run: the ECO removed
-hold buffers on the output registers' data nets along with the inputs'
-(kept since commit 6c03c2c), its clock pass moved late output registers onto
-a net that then read 240 ps of clock slew (taken out in commit 5af7d01),
-and the tree's balance passes put 33 SLVT clock buffers within 8 um of each
-other at one branch point, where the static drop reaches 2.49%. Both ECO
-fixes were tried on r39's hold pass alone, not yet through a route. A whole
-`make signoff` from an empty build folder takes about 8 hours on this
-machine, so no release run has been made. Each level is routed twice, once
-in its flow and once in its ECO, and the two detailed routes of the top take
-3.3 hours.
+about 2.4 of setup at SS. The ECO pads each input path at its own load pin
+only as far as its setup allows (the plan, section Ports and budgets), and
+what is left is a hold miss at FF on the skid buffer's data. The output
+registers come out late once routed, because the lines down the spine that
+feed their gated clocks take M5 and run slower than the tree's estimate,
+and the scan inputs' paths carry the shift-mode hold buffers that cost their
+setup in `func`. A whole `make signoff` from an empty build folder would
+take about 6.3 hours on this machine (r40's top from its tree to the GDS
+took 3.5 hours, with two detailed routes of 75 minutes each), over the 6
+hours aimed at, so no release run has been made.
