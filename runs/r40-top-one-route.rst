@@ -54,8 +54,8 @@ ECO on the global routes
 
 Each extracting session runs pin access and the global router again and
 writes the routes' parasitics (172 to 181 s on 8 threads). On the global
-routes the clock pass found no port register early enough for its delay
-buffers to help and 97 late:
+routes the clock pass brought the 18 early port registers within the bound
+with its delay buffers and found 97 late:
 
 .. code-block:: none
 
