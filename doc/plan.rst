@@ -413,8 +413,19 @@ clipper ports' leaves at the north-east corner at the end of a line. Run
 r39 moved them one stage up, onto the nets that fed their leaf buffers,
 which its estimate took to none beyond. Routed, those nets gave the output
 registers 240 ps of clock slew at TT and left 67 port registers late at SS,
-so the pass no longer does so. The late branches must come out of the tree
-stage instead. In r39 the tree's taps and the starts of its lines also put
+so the pass no longer moves registers. It moves leaf buffers instead (run
+r41): the leaf buffer of late port registers takes its input from an
+earlier net of the same tree, gated or not, within 40 um and with at most
+12 loads, and the buffers that fed that leaf alone are removed. The one new
+load keeps the earlier net's slew, which the registers of r39 did not. On
+r40's routes the input registers' leaves stood from 16 ps before the mean
+to 46 ps after it, nearly alike at SS and FF in the sign-off run's clock
+arrivals, and the skid buffer's data missed hold at FF on the latest of
+them. The registers behind an input therefore aim 15 ps before the mean,
+the others at most 30 ps after it, and a leaf moves no further than the
+setup into its registers allows, with the delay of the hold buffers on
+those paths added back, since the hold pass pads those paths again. In
+r39 the tree's taps and the starts of its lines also put
 33 SLVT BUFx12f within 8 um of each other at one branch point of the spine,
 where the static drop reached 2.49% against the top's 2%. A tap's new branch
 buffers therefore stand apart along their branches' paths, 8 um from the tap
@@ -509,11 +520,18 @@ input path that still misses hold is then padded at its own load pin, the
 input of the last cell before its register, so that the buffers delay the
 data and not the register's write enable, one BUFx2 at a time while the
 setup through that pin keeps 10 ps. In r40 that padded 121 of 285 paths
-with 184 buffers. What remains is the window itself, where a path's setup
-at SS runs out before its hold at FF is met. It closes only if the input
-registers' clock keeps step with the reference's between the corners, and
-a branch that is mostly wire does not, because a wire's delay does not
-scale with the corner.
+with 184 buffers. What remained was the window itself, where a path's setup
+at SS runs out before its hold at FF is met, and the skid buffer's registers
+were clocked 43 to 46 ps after the mean at both corners. Since run r41 the
+ECO's clock pass moves such leaves earlier (section Clocks, resets and
+modes), the hold pass takes out the input paths' hold buffers of the
+earlier round too, so that the padding starts from the clock that the
+routes give, and the pads are SLVT BUFx2, which by their Liberty tables at
+a light load give about 1.8 ps at SS for each picosecond at FF where the
+RVT cell gives 2.1. The scan inputs are padded in the same way, since in
+``func`` their paths to the chains' first scan inputs have half the main
+clock's period, and the shift-mode hold buffers on them had set r40's worst
+setup path.
 
 ``vps_tile`` has one clock and pins on its spine-facing edge only. Every tile
 input is registered inside the tile except ``out_pop``, which comes from the

@@ -450,8 +450,10 @@ proc fed_by_inputs_only {net patterns} {
   return 1
 }
 
-# hold buffers of this session between the inputs that match the patterns
-# and their first registers, each replaced by a wire from its input net. A
+# hold buffers between the inputs that match the patterns and their first
+# registers, each replaced by a wire from its input net. Those of an earlier
+# round come out too, so that the padding below starts from the clock that
+# the routes give. A
 # buffer that a path from a register also passes stays while the setup
 # through it keeps the margin. Kept whole, such buffers on the skid buffer's
 # write enable, behind a gate of prim_valid and a register, took its setup to
@@ -463,7 +465,7 @@ proc remove_input_hold_buffers {patterns setup_margin} {
   foreach net [input_cone_nets $patterns] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![dict exists $::placed [$inst getName]] && [string match hold* [$inst getName]]
+      if {[$iterm isInputSignal] && [regexp {^(hold|eco_hold_pad)} [$inst getName]]
           && ([fed_by_inputs_only [$iterm getNet] $patterns]
               || [get_property [get_pins [$inst getName]/Y] slack_max] < $setup_margin)} {
         dict set buffers [$inst getName] $inst
@@ -527,7 +529,7 @@ proc pad_input_hold {patterns cell hold_margin setup_margin first_cost limit} {
         break
       }
       lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-      set label eco_hold_pad_${padded}_$count
+      set label hold_pad_${::stage_name}_${padded}_$count
       insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $load]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $label -net_name ${label}_net
       incr count
@@ -651,11 +653,11 @@ if {$step eq "check"} {
 proc port_registers {} {
   set registers {}
   set inputs [lmap port [all_inputs] {expr {[get_name $port] in $::clock_ports ? [continue] : $port}}]
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set registers [sta::sta_to_db_inst [[get_property $end endpoint] instance]] 1
-  }
   foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set registers [sta::sta_to_db_inst [[get_property $end startpoint] instance]] 1
+    dict set registers [sta::sta_to_db_inst [[get_property $end startpoint] instance]] output
+  }
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set registers [sta::sta_to_db_inst [[get_property $end endpoint] instance]] input
   }
   return $registers
 }
@@ -736,7 +738,7 @@ if {$pass eq "clock"} {
   set registers [port_registers]
   lassign [port_skew [port_offsets $registers]] beyond worst early late
   puts [format "eco: %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, extracted routes" $beyond $eco_port_skew_bound $early $late $worst]
-  set done [expr {$beyond == 0}]
+  set done [expr {$beyond == 0 && ![info exists eco_advance_reach]}]
 } else {
   report_eco $reports/${stage_name}_before.txt "before the $pass repair, $corner corner"
   lassign [slack_of [dict get {setup max hold min} $pass]] worst total failing slews
@@ -777,7 +779,158 @@ proc clock_groups {registers} {
   }
   return [list $branches $pins]
 }
+# Leaf buffers of late port registers take their input from an earlier net of
+# the same tree nearby, and the buffers that fed that leaf alone go. The
+# registers behind an input aim below the mean: each picosecond that their
+# clock comes earlier is a picosecond of hold at FF on a path whose setup
+# holds the 65% budget with room, while a hold buffer bought it at about two
+# picoseconds of setup at SS. In r40 the skid buffer's leaves stood up to
+# 46.4 ps late at SS and 43.3 ps at FF, and its data missed hold at FF by
+# 49.3 ps after the padding had used up their setup.
+proc clock_leaf {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  foreach load [[$driver getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && ![$master isSequential]} {
+      return {}
+    }
+  }
+  return [$driver getInst]
+}
+proc tree_nets {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+# setup slack into a leaf's registers, with the delay of the hold buffers on
+# each path added back, since the hold pass takes out and pads again those
+# behind the inputs
+proc setup_room {leaf} {
+  set room 1e6
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    foreach path [find_timing_paths -to [get_cells [[$load getInst] getName]] -path_delay max -group_path_count 4 -endpoint_path_count 1] {
+      set held 0.0
+      set before {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$before ne {} && [get_property $pin direction] eq "output" && [regexp {^(hold|eco_hold_pad)} [get_full_name [$pin instance]]]} {
+          set held [expr {$held + [get_property $point arrival] - $before}]
+        }
+        set before [get_property $point arrival]
+      }
+      set room [expr {min($room, [get_property $path slack] + $held)}]
+    }
+  }
+  return $room
+}
+proc advance_late_leaves {registers inputs input_target late_bound reach_um fanout setup_margin} {
+  global block clock_wire_delay
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach item [port_offsets $registers] {
+    lassign $item iterm offset
+    set leaf [clock_leaf $iterm]
+    if {$leaf ne {}} {
+      dict lappend leaves $leaf [list $offset [expr {[dict exists $inputs [$iterm getInst]] ? $input_target : 0.0}]]
+    }
+  }
+  set moves {}
+  dict for {leaf items} $leaves {
+    set offsets [lmap item $items {lindex $item 0}]
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set target [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
+    set shift [expr {$target < 0.0 ? $mean - $target : [tcl::mathfunc::max {*}$offsets] - $late_bound}]
+    if {$shift >= 10.0} {
+      set shift [expr {min($shift, [setup_room $leaf] - $setup_margin)}]
+    }
+    if {$shift >= 10.0} {
+      lappend moves [list $leaf $shift]
+    }
+  }
+  set moved 0
+  set removed 0
+  foreach move [lsort -real -decreasing -index 1 $moves] {
+    lassign $move leaf shift
+    set input [$leaf findITerm A]
+    set old [$input getNet]
+    set wanted [expr {[pin_arrival $input] - $shift}]
+    lassign [$input getAvgXY] found x y
+    set best {}
+    foreach net [tree_nets $old] {
+      if {$net eq $old || $net eq [[$leaf findITerm Y] getNet] || [llength [$net getITerms]] > $fanout} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        set reach [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+        if {$reach > $reach_um} {
+          continue
+        }
+        set arrival [expr {[pin_arrival $iterm] + $clock_wire_delay * $reach}]
+        set cost [expr {abs($arrival - $wanted)}]
+        if {$arrival < [pin_arrival $input] - 10.0 && ($best eq {} || $cost < [lindex $best 0])} {
+          set best [list $cost $net $arrival $reach]
+        }
+      }
+    }
+    if {$best eq {}} {
+      continue
+    }
+    lassign $best cost net arrival reach
+    set gain [expr {[pin_arrival $input] - $arrival}]
+    $input disconnect
+    $input connect $net
+    incr moved
+    puts [format "eco: leaf %s %.1f ps late, now on %s at %.1f um, %.1f ps earlier by estimate" \
+      [$leaf getName] $shift [$net getName] $reach $gain]
+    while {![llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] && ![llength [$old getBTerms]]} {
+      set driver [$old getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set next [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      incr removed
+      set old $next
+    }
+  }
+  puts "eco: $moved leaf buffers of late port registers on earlier nets, $removed buffers that fed them alone removed"
+}
+
 if {$pass eq "clock"} {
+  if {[info exists eco_advance_reach]} {
+    advance_late_leaves $registers [dict filter $registers value input] $eco_input_clock_target $eco_port_skew_target \
+      $eco_advance_reach $eco_advance_fanout $eco_setup_margin
+    destroy_changed_wires
+    read_routes $::env(SDC_FILE)
+    lassign [port_skew [port_offsets $registers]] beyond worst early late
+    puts [format "eco: %d port registers beyond %.1f ps (%d early, %d late), worst %.1f ps, new nets on Steiner trees" \
+      $beyond $eco_port_skew_bound $early $late $worst]
+    foreach item [lrange [lsort -real -index 1 [port_offsets $registers]] 0 9] {
+      puts [format "eco: %+6.1f ps %s" [lindex $item 1] [[[lindex $item 0] getInst] getName]]
+    }
+  }
   set step_master [$db findMaster [lindex $clock_buffers 0]]
   set added 0
   for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
@@ -796,9 +949,9 @@ if {$pass eq "clock"} {
         $iterm disconnect
       }
       for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $last_master : $step_master}] eco_clock_delay_$added]
+        set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $last_master : $step_master}] eco_clock_delay_${stage_name}_$added]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block eco_clock_delay_${added}_net]
+        set net [odb::dbNet_create $block eco_clock_delay_${stage_name}_${added}_net]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $buffer setLocation {*}[$inst getLocation]

@@ -12,12 +12,25 @@ set eco_hold_corners {slow fast}
 set eco_port_buffer_reach 20
 
 # The main clock's data inputs keep their setup: hold buffers on their paths
-# come out again after the hold repair. The AHB inputs have 1.2 ns inside and
-# the scan inputs a shift clock of 10 ns, so their hold buffers stay.
-set eco_hold_keep_inputs {prim_* clip_ready reissue_* rec_credit*}
+# come out again after the hold repair. The scan inputs are among them, since
+# in the functional mode their paths to the chains' first scan inputs are
+# timed at half the period like the other test pins. Their shift-mode hold
+# buffers took scan_in[56]'s setup to -56.4 ps in r40. The AHB inputs have
+# 1.2 ns inside, so their hold buffers stay.
+set eco_hold_keep_inputs {prim_* clip_ready reissue_* rec_credit* scan_in*}
 
-# buffers at an input path's own load pin, the repair's hold buffer, whose
-# delay at SS is taken as 40 ps until one has been timed there
-set eco_hold_pad_cell BUFx2_ASAP7_75t_R
-set eco_hold_pad_cost 40.0
+# Buffers at an input path's own load pin. An SLVT buffer gives about 1.8 ps
+# of delay at SS for each picosecond at FF, where the RVT one gives 2.1, so
+# the setup that a path has buys more hold. Its delay at SS is taken as 25 ps
+# until one has been timed there.
+set eco_hold_pad_cell BUFx2_ASAP7_75t_SL
+set eco_hold_pad_cost 25.0
 set eco_hold_pad_limit 8
+
+# Late port registers' leaf buffers move to an earlier net of their tree
+# within 40 um and at most 12 loads. The registers behind an input aim 15 ps
+# below the mean, a third of the 45.5 ps bound, and the others at 30 ps
+# after it at most.
+set eco_advance_reach 40.0
+set eco_advance_fanout 12
+set eco_input_clock_target -15.0
