@@ -415,9 +415,11 @@ which its estimate took to none beyond. Routed, those nets gave the output
 registers 240 ps of clock slew at TT and left 67 port registers late at SS,
 so the pass no longer moves registers. It moves leaf buffers instead (run
 r41): the leaf buffer of late port registers takes its input from an
-earlier net of the same tree, gated or not, within 40 um and with at most
-12 loads, and the buffers that fed that leaf alone are removed. The one new
-load keeps the earlier net's slew, which the registers of r39 did not. On
+earlier net of the same tree, gated or not, within 40 um that has at most
+12 loads and clocks no register itself, and the buffers that fed that leaf
+alone are removed. The one new load keeps the earlier net's slew, which the
+registers of r39 did not; in r41 four leaves on a net that also clocked
+output registers took one of them to 64.8 ps at TT, hence the last rule. On
 r40's routes the input registers' leaves stood from 16 ps before the mean
 to 46 ps after it, nearly alike at SS and FF in the sign-off run's clock
 arrivals, and the skid buffer's data missed hold at FF on the latest of
@@ -425,8 +427,15 @@ them. The registers behind an input therefore aim 15 ps before the mean,
 the others at most 30 ps after it, and a leaf moves no further than the
 setup into its registers allows, with the delay of the hold buffers on
 those paths added back, since the hold pass pads those paths again. In
-r39 the tree's taps and the starts of its lines also put
-33 SLVT BUFx12f within 8 um of each other at one branch point of the spine,
+r41 the pass took the port registers beyond the bound from 73 to 3. A
+session that has changed nets leaves them out of the extraction that it
+reads back, so that the estimator times them on Steiner trees, priced on
+M5 for the clock. Read from the extraction, the nets that had gained a
+leaf kept their old wires in r41, the moved registers read up to 62 ps
+early, and the hold pass padded none of their data.
+
+In r39 the tree's taps and the starts of its lines also put 33 SLVT
+BUFx12f within 8 um of each other at one branch point of the spine,
 where the static drop reached 2.49% against the top's 2%. A tap's new branch
 buffers therefore stand apart along their branches' paths, 8 um from the tap
 and 4 um more for each buffer before, up to 40 um, and a line starts from

@@ -75,7 +75,7 @@ set block [ord::get_db_block]
 set reports $out_dir/reports
 file mkdir $reports
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layer [expr {[info exists eco_clock_wire_layer] ? $eco_clock_wire_layer : $clock_wire_layer}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -106,8 +106,8 @@ proc unchanged {inst} {
   return [expr {[dict get $::placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
 }
 
-# wires of every net whose pins changed or moved
-proc destroy_changed_wires {} {
+# every net whose pins changed or moved, by name
+proc changed_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![unchanged $inst]} {
@@ -125,6 +125,12 @@ proc destroy_changed_wires {} {
       dict set nets $name $net
     }
   }
+  return $nets
+}
+
+# wires of every net whose pins changed or moved
+proc destroy_changed_wires {} {
+  set nets [changed_nets]
   set destroyed 0
   dict for {name net} $nets {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -593,13 +599,36 @@ proc estimate_global_routes {} {
   global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/eco_extract_congestion.rpt -verbose {*}$route_overflow
   estimate_parasitics -global_routing -spef_file $::spef
 }
+# Nets that the session has changed are left out of the extraction, so
+# that the estimator times them on Steiner trees. Read back from it, a net
+# that had gained a load kept its old wire and the new load saw none: the
+# skid buffer's leaves that r41's clock pass moved read up to 62 ps before
+# the mean there, and routed they stood within 21 ps of it.
+set spef_filter {
+  BEGIN { while ((getline name < list) > 0) { changed[name] = 1 } }
+  /^\*NAME_MAP/ { in_map = 1; print; next }
+  in_map && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in changed) { left[$1] = 1 }; print; next }
+  in_map { in_map = 0 }
+  /^\*D_NET / { skip = ($2 in left) }
+  !skip { print }
+  /^\*END/ { skip = 0 }
+}
 proc read_spef_corners {} {
+  set names [lmap name [dict keys [changed_nets]] {string map {\\ {}} $name}]
+  set file $::spef
+  if {[llength $names]} {
+    set list [open $::spef.changed w]
+    puts $list [join $names \n]
+    close $list
+    set file $::spef.kept
+    exec awk -v list=$::spef.changed $::spef_filter $::spef > $file
+  }
   if {[llength $::corners] == 1} {
-    read_spef $::spef
+    read_spef $file
     return
   }
   foreach corner $::corners {
-    read_spef -corner $corner $::spef
+    read_spef -corner $corner $file
   }
 }
 proc read_routes {sdc} {
@@ -640,7 +669,7 @@ proc report_eco {file title} {
 if {$step eq "check"} {
   extract_routes
   read_routes $::env(SDC_FILE)
-  file delete $spef
+  file delete $spef $spef.kept $spef.changed
   report_eco $reports/eco_$corner.txt "eco result, $corner corner, functional mode"
   set delay [dict get {slow max fast min} $corner]
   report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_${corner}_paths.txt
@@ -748,7 +777,7 @@ if {$pass eq "clock"} {
 if {$done && !$edited} {
   puts "eco: nothing to repair in the $pass pass"
   file copy -force $input $output
-  file delete $spef
+  file delete $spef $spef.kept $spef.changed
   exit
 }
 
@@ -815,6 +844,17 @@ proc tree_nets {net} {
   }
   return $nets
 }
+# A net that clocks registers itself takes no moved leaf: four leaves on a
+# net of the output stage's second gated clock gave its registers 64.8 ps of
+# clock slew at TT in r41.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
@@ -876,7 +916,7 @@ proc advance_late_leaves {registers inputs input_target late_bound reach_um fano
     lassign [$input getAvgXY] found x y
     set best {}
     foreach net [tree_nets $old] {
-      if {$net eq $old || $net eq [[$leaf findITerm Y] getNet] || [llength [$net getITerms]] > $fanout} {
+      if {$net eq $old || $net eq [[$leaf findITerm Y] getNet] || [llength [$net getITerms]] > $fanout || [drives_registers $net]} {
         continue
       }
       foreach iterm [$net getITerms] {
@@ -1024,7 +1064,7 @@ if {$pass eq "clock"} {
   rename design_is_routed_by_wires design_is_routed
   report_eco $reports/${stage_name}_repaired.txt "after the $pass repair, $corner corner, changed nets on Steiner trees"
 }
-file delete $spef
+file delete $spef $spef.kept $spef.changed
 
 # Only new and resized cells move. The rest are locked for the legalizer and
 # released after it.

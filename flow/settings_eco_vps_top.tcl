@@ -28,9 +28,15 @@ set eco_hold_pad_cost 25.0
 set eco_hold_pad_limit 8
 
 # Late port registers' leaf buffers move to an earlier net of their tree
-# within 40 um and at most 12 loads. The registers behind an input aim 15 ps
-# below the mean, a third of the 45.5 ps bound, and the others at 30 ps
-# after it at most.
+# within 40 um that has at most 12 loads and clocks no register itself. The
+# registers behind an input aim 15 ps below the mean, a third of the
+# 45.5 ps bound, and the others at 30 ps after it at most.
 set eco_advance_reach 40.0
 set eco_advance_fanout 12
 set eco_input_clock_target -15.0
+
+# Changed clock nets are timed on Steiner trees priced on M5, where the
+# router puts most of the tree's vertical wire (20,452 of the 26,523 um of
+# the lines down the spine in r40), and not on M6 as the tree stage plans
+# them.
+set eco_clock_wire_layer M5
