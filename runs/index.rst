@@ -12,7 +12,8 @@ r39's. r36's top was finished without its ECO, r37 is that top with the
 flow's ECO, and r39 is r38's routed top with the flow's ECO. r40's routed
 row is the first detailed route after the ECO's round on the global routes,
 from the ECO's own extraction, and its ECO row the sign-off run after the
-second round.
+second round. r41 is r40's first detailed route through the ECO's second
+round again, with the late leaves moved, and its row the sign-off run.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -89,6 +90,7 @@ r40   top   clock tree -70.2     -0.50      -19.7     not run  not run   not run
 r40   top   global rt  -30.1     -0.098     -43.0     0        not run   not run
 r40   top   routed     -100.7    -5.1       -75.2     0        not run   not run
 r40   top   ECO        -56.4     -0.85      -49.3     0        0         9,375.3
+r41   top   ECO        -43.9     -0.67      -47.9     0        0         9,417.0
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -161,3 +163,7 @@ Records:
   on the global routes, its single detailed route, the second ECO round on
   the detailed routes, two tree trials judged at global route, and the whole
   sign-off run.
+* :doc:`r41-top-late-leaves` covers r40's first route through the ECO's
+  second round again with the leaf buffers of late port registers moved onto
+  earlier nets, its route and whole sign-off run, and the stale parasitics
+  that kept the hold pass from padding the moved registers' data.

@@ -15,16 +15,16 @@ vps_tile,timed_endpoints,27492
 vps_tile,wire_length_um,237330
 vps_top,bench_cycles,4238
 vps_top,bench_records_per_clock,2
-vps_top,cell_area_um2,9375.35
+vps_top,cell_area_um2,9416.97
 vps_top,core_area_um2,265471
 vps_top,die_area_um2,268157
 vps_top,excepted_endpoints,322
 vps_top,exceptions,16
-vps_top,hold_slack_ns,-0.049338
+vps_top,hold_slack_ns,-0.047851
 vps_top,max_delays_ns,10.909
 vps_top,period_ns,0.909
-vps_top,power_mw,291.867
-vps_top,setup_slack_ns,-0.05644
+vps_top,power_mw,290.468
+vps_top,setup_slack_ns,-0.043864
 vps_top,synth_cells,34964
 vps_top,timed_endpoints,46733
-vps_top,wire_length_um,2.06698e+06
+vps_top,wire_length_um,2.05925e+06

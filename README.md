@@ -14,17 +14,17 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 The design is **not signed off**. The tile passes a whole run of the
 sign-off command (SIGNOFF PASS, run r36, the same figures as r33). The top
-does not: run r40 rebuilt it from its clock tree with the flow's ECO in two
-rounds, first on the global routes and then on the detailed routes, with a
-route after each (commit 699b192). Its whole sign-off run passes static IR
-drop (1.15%, r39: 2.49%), clock-pin slew, routing, DRC, LVS and the
-electrical checks, and reads hold -49.3 ps at FF (r39: -65.9 ps) and setup
--56.4 ps at SS (r39: -46.3 ps), now on a scan input's path. Setup, hold and
-the port-register bound (73 output registers late) stay open, each listed in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-2379c00.
+does not: run r41 took r40's first detailed route through the flow's ECO
+again, now moving the leaf buffers of late port registers onto earlier nets
+of the tree, and routed it again (commit 3062578). Its whole sign-off run
+passes static IR drop, routing, DRC, LVS and the electrical checks, brings
+the port registers beyond their bound from 73 to 3 and setup at SS from
+-56.4 to -43.9 ps, and reads hold -47.9 ps at FF (r40: -49.3 ps) and one
+clock pin over the slew limit. Setup, hold and the clock checks stay open,
+each listed in `signoff/pending` with its figure and cause. The RTL is
+frozen at commit 2379c00.
 
-<img src="runs/img/top_route_r40.png" alt="routed top, run r40" width="90">
+<img src="runs/img/top_route_r41.png" alt="routed top, run r41" width="90">
 
 ## Targets and results
 
@@ -40,28 +40,28 @@ the port-register bound (73 output registers late) stay open, each listed in
 | Top after its clock tree | slack at least 0 | -70.2 ps setup (SS), -19.7 ps hold (FF), mean insertion 608.1 ps (r36: 896.0) | r40, estimated wires |
 | Top after global routing | slack at least 0, no overflow | -30.1 ps setup (SS), -43.0 ps hold (FF, left to the ECO), 0 overflow; r38: -132.3 ps after hold repair at FF | r40, routed estimates after the repairs on them |
 | Top after the ECO on the global routes and one detailed route, own extraction | slack at least 0 | -100.7 ps setup (SS), -75.2 ps hold (FF) | r40, routed clean in 75 min at 35.1 GB |
-| Top after the ECO's second round and route, own extraction | slack at least 0 | -56.4 ps setup (SS, a scan input's path; -39.4 ps between registers), -49.3 ps hold (FF), no slew violation; r39: -46.3 ps, -65.9 ps | r40, second route in 77 min at 34.6 GB |
-| Top setup and hold, extracted | slack at least 0 | -56.4 ps setup (SS, 76 endpoints, `scan_in[56]` into a scan input); hold -11.1 ps (SS), -33.8 ps (TT), -49.3 ps (FF, 179 endpoints, the input skid buffer), the same hold in `shift` | r40, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 73 of 1,288 beyond at SS (67 at TT and FF), all late, worst 56.9 ps (`rec_data1[349]`); r39: 67, worst 89.2 ps | r40, sign-off run |
-| Clock-pin slew at typical | at most 60 ps | none over (r39: 141 pins over, worst 240.5 ps) | r40, sign-off run |
-| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over | r40, sign-off run |
-| Top routing | no violation | 0 router violations | r40, sign-off run |
+| Top after the ECO's second round and route, own extraction | slack at least 0 | -43.9 ps setup (SS, the north merge chain), -47.9 ps hold (FF), no slew violation; r40: -56.4 ps, -49.3 ps | r41, second route in 81 min at 35.3 GB |
+| Top setup and hold, extracted | slack at least 0 | -43.9 ps setup (SS, 57 endpoints, row 0 into `north_slot1[55]`); hold -37.7 ps (SS), -43.7 ps (TT), -47.9 ps (FF, 259 endpoints, the input skid buffer), the same hold in `shift`; r40: -56.4 ps setup, -49.3 ps hold at FF | r41, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 3 of 1,288 beyond at SS, TT and FF, all late, worst 59.6 ps (`rec_data1[335]`); r40: 73, worst 56.9 ps | r41, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | 1 pin over, 64.8 ps (`rec_data1[276]`); r40: none over | r41, sign-off run |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over | r41, sign-off run |
+| Top routing | no violation | 0 router violations | r41, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r33, sign-off run |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 0.95% | final databases of r40, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r40, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r40, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 1.09% | final databases of r41, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r41, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r41, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
-| Top static IR drop | 2% at the top | 1.15% on VDD (8.06 mV, in the north band), 1.10% on VSS; r39: 2.49% at a cluster of clock buffers, now spread | r40, sign-off run |
-| Flat timing across both levels | slack at least 0 | `func`: -100.2 ps setup (SS, `scan_in[56]` into a scan input), +27.0 ps hold (SS), -38.2 ps hold (FF); `shift`: -41.0 ps hold (FF); 0 drivers unannotated (r39: -59.8 ps setup, -65.9 ps hold at FF) | r40 with its tile, `make check-flat-timing` |
-| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r40, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF FAIL (slack, clocks; ir only for its pending row, which this landing removes) | r40 |
+| Top static IR drop | 2% at the top | 1.15% on VDD (8.07 mV, in the north band), 1.09% on VSS | r41, sign-off run |
+| Flat timing across both levels | slack at least 0 | `func`: -75.8 ps setup (SS, `prim_valid` into the skid buffer's count, timed from a tile register near the mean of both levels), +5.0 ps hold (SS), -34.0 ps hold (FF); `shift`: -37.3 ps hold (FF); 0 drivers unannotated (r40: -100.2 ps setup, -38.2 ps hold at FF) | r41 with its tile, `make check-flat-timing` |
+| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r41, `make check-views` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF OPEN (slack, clocks) | r41 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -137,18 +137,22 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-records of runs r28 to r40 give their causes. The main one is the input's
+records of runs r28 to r41 give their causes. The main one is the input's
 timing window. Port budgets count from a register near the mean clock
 arrival, and with 5% on-chip variation and no common path credited at a
 port, an input path loses a tenth of the insertion delay on setup at SS and
 on hold at FF, and each picosecond of hold bought with buffers at FF costs
-about 2.4 of setup at SS. The ECO pads each input path at its own load pin
+about two of setup at SS. The ECO pads each input path at its own load pin
 only as far as its setup allows (the plan, section Ports and budgets), and
-what is left is a hold miss at FF on the skid buffer's data. The output
-registers come out late once routed, because the lines down the spine that
-feed their gated clocks take M5 and run slower than the tree's estimate,
-and the scan inputs' paths carry the shift-mode hold buffers that cost their
-setup in `func`. A whole `make signoff` from an empty build folder would
-take about 6.3 hours on this machine (r40's top from its tree to the GDS
-took 3.5 hours, with two detailed routes of 75 minutes each), over the 6
-hours aimed at, so no release run has been made.
+since r41 its clock pass moves the input registers' late leaves earlier. In
+r41 the hold pass timed the moved leaves on stale parasitics, saw them up to
+62 ps early and padded none of the skid buffer's data, which misses hold at
+FF by 47.9 ps. The fix, which leaves the nets that a session has changed out
+of the extraction that it reads back, has been run on the ECO's estimates
+only. Setup at SS is held by the north merge chain (-43.9 ps), and one
+output register's clock pin is over the slew limit behind a net onto which
+r41 moved leaves, which the pass no longer does. A whole `make signoff`
+from an empty build folder would take about 6.3 hours on this machine
+(r40's top from its tree to the GDS took 3.5 hours, with two detailed
+routes of 75 to 81 minutes each), over the 6 hours aimed at, so no release
+run has been made.
