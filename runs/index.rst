@@ -165,5 +165,6 @@ Records:
   sign-off run.
 * :doc:`r41-top-late-leaves` covers r40's first route through the ECO's
   second round again with the leaf buffers of late port registers moved onto
-  earlier nets, its route and whole sign-off run, and the stale parasitics
-  that kept the hold pass from padding the moved registers' data.
+  earlier nets, its route and whole sign-off run, the stale parasitics
+  that kept the hold pass from padding the moved registers' data, and a
+  trial of the tile's ECO on its global routes (t42), not kept.

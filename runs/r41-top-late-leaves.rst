@@ -166,5 +166,28 @@ reference, since the tiles' registers sit behind their own trees and the
 top's sign-off leaves the tiles out of its mean. That is the difference of
 about 44 ps between the two runs' worst setup noted in r40.
 
+Tile ECO on its global routes (trial t42)
+-----------------------------------------
+
+The tile's ECO passes had been run on its global routes in r40's session
+(setup -10.1 to +13.7 ps at SS, hold +7.9 to +15.0 ps at FF on Steiner
+trees, passes at 4 threads), to spare the tile its first detailed route.
+Its route of every net from new guides took 1,823 s on 8 threads at
+16.6 GB (10,333, 1,362, 892, 5 and 0 violations), and the ECO's extraction
+reads:
+
+.. code-block:: none
+
+   eco result, slow corner, functional mode
+   worst setup    -20.7 ps  total     -28.2 ps      3 endpoints failing
+   eco result, fast corner, functional mode
+   worst hold       3.3 ps  total       0.0 ps      0 endpoints failing
+
+against +3.7 ps and +10.1 ps for the flow's tile (r33, ECO from the detailed
+routes). As on the top in r40, the global routes' estimate was about 34 ps
+optimistic on setup, so the tile's ECO keeps starting from its detailed
+routes and a whole ``make signoff`` keeps its estimate of about 6.3 hours.
+The trial's layout was not finished or signed off.
+
 Not run: the tile was not rebuilt (r36, as r33), and ``make
 check-floorplan-top`` was not run again (floorplan unchanged).
