@@ -184,8 +184,8 @@ reads:
    worst hold       3.3 ps  total       0.0 ps      0 endpoints failing
 
 against +3.7 ps and +10.1 ps for the flow's tile (r33, ECO from the detailed
-routes). As on the top in r40, the global routes' estimate was about 34 ps
-optimistic on setup, so the tile's ECO keeps starting from its detailed
+routes). The global routes' estimate was 34 ps optimistic on setup here, and
+74 ps on the top in r40, so the tile's ECO keeps starting from its detailed
 routes and a whole ``make signoff`` keeps its estimate of about 6.3 hours.
 The trial's layout was not finished or signed off.
 
