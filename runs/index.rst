@@ -14,6 +14,8 @@ row is the first detailed route after the ECO's round on the global routes,
 from the ECO's own extraction, and its ECO row the sign-off run after the
 second round. r41 is r40's first detailed route through the ECO's second
 round again, with the late leaves moved, and its row the sign-off run.
+r42 repeats that round with the read-back fix, and its row is the ECO's
+own extraction.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -91,6 +93,7 @@ r40   top   global rt  -30.1     -0.098     -43.0     0        not run   not run
 r40   top   routed     -100.7    -5.1       -75.2     0        not run   not run
 r40   top   ECO        -56.4     -0.85      -49.3     0        0         9,375.3
 r41   top   ECO        -43.9     -0.67      -47.9     0        0         9,417.0
+r42   top   ECO        -49.2     -0.57      -43.7     0        not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -166,5 +169,6 @@ Records:
 * :doc:`r41-top-late-leaves` covers r40's first route through the ECO's
   second round again with the leaf buffers of late port registers moved onto
   earlier nets, its route and whole sign-off run, the stale parasitics
-  that kept the hold pass from padding the moved registers' data, and a
-  trial of the tile's ECO on its global routes (t42), not kept.
+  that kept the hold pass from padding the moved registers' data, run r42
+  with that fixed (ECO extraction only), and a trial of the tile's ECO on
+  its global routes (t42), not kept.

@@ -121,9 +121,8 @@ on the nets that clock output registers and took moved leaves. With those
 nets closed to moved leaves (below) it gives none beyond the bound, worst
 36.0 ps. The hold pass after the first of these two clock passes read hold
 at FF -51.3 ps on 328 endpoints, near what r41's route gave (-47.9 ps on
-259), where r41's own hold pass had read -32.1 ps on 167. That run (r42) was
-stopped before its route, and the second had not been routed when this
-record was written.
+259), where r41's own hold pass had read -32.1 ps on 167. That first run was
+stopped before its route; the second is run r42 below.
 
 The one clock-pin slew over the limit is at ``rec_data1[276]``, which
 ``clknet_3_4__leaf`` of the output stage's second gated clock drives
@@ -165,6 +164,38 @@ whose clock arrives at 757.6 ps at SS against about 700 ps for the block's
 reference, since the tiles' registers sit behind their own trees and the
 top's sign-off leaves the tiles out of its mean. That is the difference of
 about 44 ps between the two runs' worst setup noted in r40.
+
+Run r42, the read-back fixed
+----------------------------
+
+With commit b5b59e4 (changed nets left out of the read-back extraction,
+changed clock nets priced on M5, no moved leaf on a net that clocks
+registers) the same second round ran again on r40's first route, the clock
+pass on 4 threads and the rest on 8. The clock pass moved 45 leaves, the
+output stage's onto ``clock_split_8_net`` instead of the gated net that
+clocks registers, and left no port register beyond the bound (worst
+36.0 ps on its estimate). The hold pass read -51.3 ps at FF on 328
+endpoints, with setup at -46.6 ps. The route took 4,562 s at 34.0 GB (20,313,
+4,744, 3,170, 177, 2 and 0 violations), and the ECO's extraction reads:
+
+.. code-block:: none
+
+   eco result, slow corner, functional mode
+   worst setup    -49.2 ps  total    -567.8 ps     48 endpoints failing
+   worst hold     -16.2 ps  total    -218.8 ps     22 endpoints failing
+   max slew violations 14, max capacitance 0
+   eco result, fast corner, functional mode
+   worst hold     -43.7 ps  total   -3521.3 ps    258 endpoints failing
+   max slew violations 13, max capacitance 0
+
+Against r41 on the same extraction, hold improves at FF (-47.9 to
+-43.7 ps) and at SS (-37.7 to -16.2 ps), setup falls from -43.9 to
+-49.2 ps, and the B1 pins of 14 neighbouring cells (``_54482_`` to
+``_54564_``) read up to 325.9 ps of slew against 320 ps, where r41 had
+none; their cause was not traced. The worst hold is still the skid buffer's data. r42 had no
+sign-off run before this record. Its hold pass's estimate (-51.3 ps) came
+within 8 ps of its routed figure, where r41's had been 16 ps off, so the
+read-back fix does what it was meant to, while the window at FF stays.
 
 Tile ECO on its global routes (trial t42)
 -----------------------------------------
