@@ -147,9 +147,10 @@ only as far as its setup allows (the plan, section Ports and budgets), and
 since r41 its clock pass moves the input registers' late leaves earlier. In
 r41 the hold pass timed the moved leaves on stale parasitics, saw them up to
 62 ps early and padded none of the skid buffer's data, which misses hold at
-FF by 47.9 ps. The fix, which leaves the nets that a session has changed out
-of the extraction that it reads back, has been run on the ECO's estimates
-only. Setup at SS is held by the north merge chain (-43.9 ps), and one
+FF by 47.9 ps. With that fixed (the nets that a session has changed are
+left out of the extraction that it reads back), run r42 routed the same
+round to -43.7 ps of hold at FF and -49.2 ps of setup on the ECO's own
+extraction, without a sign-off run. Setup at SS is held by the north merge chain (-43.9 ps), and one
 output register's clock pin is over the slew limit behind a net onto which
 r41 moved leaves, which the pass no longer does. A whole `make signoff`
 from an empty build folder would take about 6.3 hours on this machine
