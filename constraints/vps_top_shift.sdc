@@ -25,9 +25,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
-# shift mode: every flop takes its scan input and every clock gate is open
+# shift mode: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# test_mode stays free. The tester holds it at 1 through shift, which opens
+# every clock gate, but OpenSTA passes no clock edge through a gate whose test
+# enable is a constant 1, so that case would leave every flop behind a gate
+# unclocked and its scan links untimed. Free, the gates pass the clock, and
+# this is the shift constraint set that the hand-off carries.
 
 # The tester holds both resets high through shift, as the interface states for
 # test mode, and the scan shift simulation drives them so. Timed from the

@@ -1030,10 +1030,6 @@ if {$pass eq "clock"} {
     repair_design -slew_margin $eco_slew_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
     read_routes $shift_sdc
-    # OpenSTA passes no clock through a clock gate whose test enable is held
-    # at 1, which leaves every gated flop out of shift timing, so test_mode is
-    # left free here and the gates pass the clock.
-    unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
     # The hold buffers that the repair put between the data inputs and their
     # first registers are taken out again. Hold repair judges a driver's

@@ -38,10 +38,6 @@ if {[info exists placement_hold_repair] && !$placement_hold_repair} {
 } elseif {[info exists shift_sdc]} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80
   read_constraints $shift_sdc
-  # OpenSTA passes no clock through a clock gate whose test enable is held
-  # at 1, which leaves every gated flop out of shift timing, so test_mode is
-  # left free here and the gates pass the clock.
-  unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80
   read_constraints $::env(SDC_FILE)
 } else {
@@ -102,7 +98,6 @@ if {$repair_parasitics eq "placement" && $routed_repair} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization 80
     read_constraints $shift_sdc
     read_routes
-    unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin $hold_margin -max_utilization 80
     read_constraints $::env(SDC_FILE)
     rename design_is_routed {}

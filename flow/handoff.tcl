@@ -244,11 +244,5 @@ if {$view in {func shift}} {
   read_spef $out_dir/${top_module}_slow.spef
   set ::clock_tree_built 1
   read_constraints constraints/${top_module}_$view.sdc
-  # OpenSTA passes no clock through a clock gate whose test enable is held at
-  # 1, which left 10,849 endpoints of the top unclocked in shift (run r28), so
-  # the shift constraints leave test_mode free and the gates pass the clock.
-  if {$view eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
-  }
   write_sdc -no_timestamp $out_dir/${top_module}_$view.sdc
 }

@@ -17,6 +17,11 @@ step() {
   local start=$SECONDS
   /usr/bin/time -f '%M' -o "$out/$name.memory" "$@" >"$log" 2>&1
   local status=$?
+  # The sign-off command exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL too, so
+  # a sign-off step passes only when the last line of its log is SIGNOFF PASS.
+  case $name in
+    *_signoff) [ "$(tail -n 1 "$log")" = "SIGNOFF PASS" ] || status=1 ;;
+  esac
   local seconds=$((SECONDS - start))
   local memory
   memory=$(tail -n 1 "$out/$name.memory")
