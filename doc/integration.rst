@@ -361,13 +361,17 @@ Polarity                     31 of the 65 chains invert from ``scan_in`` to     
 Shift simulation             65 of 65 chains pass on the final netlists              r28
 ============================ ======================================================= =====
 
-Mode ``shift`` holds ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1
-and runs both clocks from the tester at 100 MHz (10 ns), with the same
-uncertainty and derates as mode ``func``. Every port is driven and sampled at
-half the tester period from the mean clock arrival of its domain: ``hclk``
-for the AHB pins, ``hresetn`` and chain 64, ``clk`` for the rest. The paths
-between ``clk`` and ``hclk`` end on data pins that no flop takes while
-``scan_en`` is high, so they are bound to one tester period with no hold check.
+In mode ``shift`` the tester holds ``scan_en``, ``test_mode``, ``rst_n`` and
+``hresetn`` at 1. The shift constraints hold ``scan_en``, ``rst_n`` and
+``hresetn`` at 1 and leave ``test_mode`` free, because OpenSTA passes no clock
+edge through a clock gate whose test enable is a constant 1 and would leave
+every flop behind a gate untimed. The mode runs both clocks from the tester at
+100 MHz (10 ns), with the same uncertainty and derates as mode ``func``. Every
+port is driven and sampled at half the tester period from the mean clock
+arrival of its domain: ``hclk`` for the AHB pins, ``hresetn`` and chain 64,
+``clk`` for the rest. The paths between ``clk`` and ``hclk`` end on data pins
+that no flop takes while ``scan_en`` is high, so they are bound to one tester
+period with no hold check.
 
 Run r28 read setup at +4,059 ps in shift (SS). Its worst shift hold, -94.6 ps
 at SS, was ``rst_n`` into its synchronizer, timed then as an input that
@@ -442,11 +446,6 @@ and ``build/handoff/vps_tile/``. The integrator gets, for each level:
   included.
 * ``manifest.txt``, with the level, the run, the commit, the checksums of the
   database and the layout, and the size and checksum of every file.
-
-The shift constraints of the views leave ``test_mode`` free. OpenSTA passes no
-clock through a clock gate whose test enable is held at 1, so with the
-project's own shift constraints 10,849 endpoints of the top had no clock in
-OpenSTA (r28). Free, the gates pass the clock as they do in test mode.
 
 ``make check-views`` compares the top's Liberty with the block's own timing of
 the same port paths on its netlist and SPEF, setup against the corner's

@@ -82,3 +82,7 @@ check-flat-timing-bad:
 	@TILE_RUN=$(CHECKS_DIR)/flat_timing_bad/tile TOP_RUN=$(FLAT_TOP_RUN) REPORT_DIR=$(CHECKS_DIR)/flat_timing_bad/reports \
 	  scripts/flat_timing.sh > $(CHECKS_DIR)/flat_timing_bad/check.txt; \
 	  $(call expect_failure,$@,$(CHECKS_DIR)/flat_timing_bad/check.txt,tests/cases/flat_timing_bad/expected.txt)
+	@tests/cases/flat_timing_unclocked/shift_sdc.sh constraints $(CHECKS_DIR)/flat_timing_unclocked/sdc
+	@MODES=shift CORNERS=slow SDC_DIR=$(CHECKS_DIR)/flat_timing_unclocked/sdc TILE_RUN=$(FLAT_TILE_RUN) TOP_RUN=$(FLAT_TOP_RUN) \
+	  REPORT_DIR=$(CHECKS_DIR)/flat_timing_unclocked/reports scripts/flat_timing.sh > $(CHECKS_DIR)/flat_timing_unclocked/check.txt; \
+	  $(call expect_failure,$@,$(CHECKS_DIR)/flat_timing_unclocked/check.txt,tests/cases/flat_timing_unclocked/expected.txt)

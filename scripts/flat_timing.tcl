@@ -35,7 +35,18 @@ foreach tile $tiles {
 }
 
 set ::clock_tree_built 1
-read_sdc [need constraints/vps_top_$mode.sdc]
+read_sdc [need $::env(SDC_DIR)/vps_top_$mode.sdc]
+
+# Every flop must see a clock edge. A clock gate whose test enable is held at
+# a constant 1 passes none in OpenSTA, which leaves its flops and their scan
+# links untimed without any warning.
+set flops [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $flops {
+  if {[get_property $pin arrival_max_rise] eq "-INF" && [get_property $pin arrival_max_fall] eq "-INF"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
 
 # every net must carry parasitics, since a missing one times as an ideal wire
 # A driver whose net has no load times nothing, so it is named and passed
@@ -117,10 +128,13 @@ foreach {check delay} {setup max hold min} {
   lappend result $check [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
-puts [format "FLAT %s %s setup %.1f hold %.1f unannotated %d" $mode $corner [lindex $result 1] [lindex $result 5] $unannotated]
+puts [format "FLAT %s %s setup %.1f hold %.1f unannotated %d unclocked %d of %d" $mode $corner [lindex $result 1] [lindex $result 5] $unannotated [llength $unclocked] [llength $flops]]
 puts "FLAT worst setup [lindex $result 2] -> [lindex $result 3]"
 puts "FLAT worst hold [lindex $result 6] -> [lindex $result 7]"
 foreach pin [lrange $unannotated_pins 0 19] {
   puts "FLAT unannotated $pin"
 }
 puts "FLAT without load [llength $unloaded]: [join $unloaded {, }]"
+foreach pin [lrange $unclocked 0 19] {
+  puts "FLAT unclocked $pin"
+}
