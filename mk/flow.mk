@@ -116,7 +116,7 @@ $(BUILD_DIR)/%/reports/place.png: $(BUILD_DIR)/%/image.stamp
 # clock tree, routing and the finished layout
 BACKEND_COMMON = flow/backend.tcl $(FLOW_COMMON) flow/settings_$*.tcl flow/settings_backend_$*.tcl
 
-.PRECIOUS: $(foreach stage,cts grt route eco final,$(BUILD_DIR)/%/$(stage).stamp $(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/final.gds
+.PRECIOUS: $(foreach stage,cts grt route eco_global eco final,$(BUILD_DIR)/%/$(stage).stamp $(BUILD_DIR)/%/$(stage).odb) $(BUILD_DIR)/%/final.gds
 
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/place.odb FORCE
@@ -143,12 +143,12 @@ $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/route.stamp
 # The tile's ECO starts from its detailed routes. The top's runs first on its
 # global routes, whose route is the top's first detailed route, and then on
 # those routes: routed once, r40 read -100.7 ps of setup at SS where the
-# global routes had given -26.5 ps.
+# global routes had given -26.5 ps. The first round is a stage of its own, so
+# that a stopped run starts again from its routes.
 ECO_RUN = SDC_FILE=constraints/$(1)_func.sdc $(OPENROAD_RUN) flow/eco.tcl
 ECO_FROM_vps_tile := route
-ECO_FROM_vps_top := grt
-ECO_ROUTED_vps_tile = $(BUILD_DIR)/vps_tile/route.odb
-ECO_ROUTED_vps_top = $(BUILD_DIR)/vps_top/eco_global.odb
+ECO_FROM_vps_top := eco_global
+ECO_INPUTS = $(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/settings_eco_$(1).tcl flow/port_buffers.tcl $(BACKEND_COMMON) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 # $(1) level, $(2) pass, $(3) input, $(4) output, $(5) name of the round
 define eco_pass
@@ -164,12 +164,17 @@ $(call eco_pass,$(1),hold,$(BUILD_DIR)/$(1)/$(4)_setup.odb,$(BUILD_DIR)/$(1)/$(4
 $(call run_stage,$(1),$(4)_route,ECO_PASS=route ECO_INPUT=$(BUILD_DIR)/$(1)/$(4)_hold.odb ECO_OUTPUT=$(3) $(call ECO_RUN,$(1)))
 endef
 
+$(BUILD_DIR)/%/eco_global.stamp: $(BUILD_DIR)/%/grt.odb FORCE
+	$(call write_stamp,$@,$< $(call ECO_INPUTS,$*),$(THREADS))
+
+$(BUILD_DIR)/%/eco_global.odb: $(BUILD_DIR)/%/eco_global.stamp
+	$(call eco_round,$*,$(BUILD_DIR)/$*/grt.odb,$@,eco_global)
+
 $(BUILD_DIR)/%/eco.stamp: $(BUILD_DIR)/%/$$(ECO_FROM_$$*).odb FORCE
-	$(call write_stamp,$@,$< $(BLOCK_VIEWS_$*) flow/eco.tcl flow/settings_eco_$*.tcl flow/port_buffers.tcl $(BACKEND_COMMON) constraints/$*_func.sdc constraints/$*_shift.sdc,$(THREADS))
+	$(call write_stamp,$@,$< $(call ECO_INPUTS,$*),$(THREADS))
 
 $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/eco.stamp
-	$(if $(filter grt,$(ECO_FROM_$*)),$(call eco_round,$*,$(BUILD_DIR)/$*/grt.odb,$(BUILD_DIR)/$*/eco_global.odb,eco_global))
-	$(call eco_round,$*,$(ECO_ROUTED_$*),$@,eco)
+	$(call eco_round,$*,$(BUILD_DIR)/$*/$(ECO_FROM_$*).odb,$@,eco)
 	$(call run_stage,$*,eco_check_slow,ECO_PASS=check ECO_INPUT=$@ CORNER=slow $(call ECO_RUN,$*))
 	$(call run_stage,$*,eco_check_fast,ECO_PASS=check ECO_INPUT=$@ CORNER=fast $(call ECO_RUN,$*))
 
