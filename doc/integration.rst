@@ -249,7 +249,7 @@ These figures are those of mode ``func``. In mode ``shift`` every port has
 half the 10 ns tester period on either side. ``rst_n`` is asynchronous, and
 its paths are given with the resets.
 
-The rasterizer returns each credit at most 6 cycles after the cycle in which
+The rasterizer returns each credit 0 to 6 cycles after the cycle in which
 ``rec_valid`` showed its record, and the block's own part of the credit loop is
 at most 10 cycles (the interface specification, section Rasterizer output).
 
@@ -267,13 +267,15 @@ Reset       Held low for at least                     Resets
             both clocks running                       of falling (the AHB slave within 4
                                                       ``hclk`` cycles)
 ``hresetn`` 4 ``hclk`` and 8 ``clk`` cycles           the AHB slave and both sides of the clock
-                                                      crossing, while the main domain continues
+                                                      crossing, while the main domain and its
+                                                      counters continue
 =========== ========================================= ==========================================
 
 The plan, section Clocks, resets and modes, derives these lengths, and the
-interface specification, section Resets, states them with their effects. While
-the main domain is in reset, ``prim_ready``, ``reissue_ready``, ``rec_valid``
-and ``clip_valid`` are low and the AHB slave answers every access with ERROR.
+interface specification, section Resets, states them with their effects and
+bounds the release after ``rst_n`` rises. While the main domain is in reset,
+``prim_ready``, ``reissue_ready``, ``rec_valid`` and ``clip_valid`` are low and
+the AHB slave answers every access with ERROR.
 The SRAM contents are kept, the tile banks become invalid, the credit count
 returns to 32 and the counters are cleared.
 
@@ -300,7 +302,7 @@ the interface specification, in the section named.
        that would take the count above 32.
      - Rasterizer output
    * - Rasterizer
-     - Returns the credit of each record at most 6 cycles after the cycle in
+     - Returns the credit of each record 0 to 6 cycles after the cycle in
        which ``rec_valid`` showed it, counted from the output register to the
        ``rec_credit`` pin. A longer return is legal but lowers the rate below
        two records per clock.

@@ -36,6 +36,8 @@ scan_in[64:0]  in    scan chain inputs, chain 64 on ``hclk``
 scan_out[64:0] out   scan chain outputs, chain 64 on ``hclk``
 ============== ===== ======================================================
 
+``hclk`` may stop while no AHB access and no reset is under way.
+
 In functional operation ``scan_en`` and ``test_mode`` are 0. Through scan
 shift both are 1, and ``rst_n`` and ``hresetn`` are held high, so shift is
 timed with both resets inactive.
@@ -68,6 +70,9 @@ FRAME_ERRORS:
   the incomplete triangle and starts a new one with this vertex.
 * A transfer with ``prim_first`` = 0 while vertex 0 is expected is discarded.
 
+A framing error is counted when its vertex leaves the input buffer, which may
+be any number of cycles after its transfer.
+
 ``prim_ready`` can be low for any number of cycles. It is low while the main
 domain is in reset and until the reset has left every register behind it.
 
@@ -93,7 +98,7 @@ count can never exceed 32. A credit returned beyond that is an error of the
 rasterizer, and its effect is not defined.
 
 To sustain two records per clock, the rasterizer returns the credit for a
-record at most 6 cycles after the cycle in which ``rec_valid`` showed that
+record 0 to 6 cycles after the cycle in which ``rec_valid`` showed that
 record. This latency counts from the output register to the ``rec_credit``
 pin, and the round trip inside the block adds at most 10 cycles.
 
@@ -191,10 +196,11 @@ cycles get a zero-wait OKAY. A taken access is answered as follows:
 * otherwise wait states until the access has completed in the main domain,
   then OKAY. A read returns its data with the OKAY. A write is answered only
   after it has landed in the SRAM, so a write that got OKAY is visible to
-  every triangle that is accepted after it.
+  every triangle whose third transfer follows the OKAY.
 
 The slave answers an access in the first ``hclk`` cycle after ``hresetn`` rises,
-with wait states until its synchronized reset is released. ``ahb_hrdata`` is
+with wait states until its synchronized reset is released. A refused access
+gets its ERROR at once, also in these cycles. ``ahb_hrdata`` is
 zero except in the cycle that completes a read with OKAY.
 
 Register map
@@ -215,12 +221,13 @@ Address     Name          Acc   Contents
 0xC0C-0xFFF reserved      RO    read as zero, writes are ignored
 =========== ============= ===== =========================================
 
-Scissor bounds are signed 16-bit whole pixels, inclusive, with the minimum in
-bits 15:0 of each 32-bit half. The counters are 16 bits wide in bits 15:0,
-stop at 0xFFFF, and are cleared by any write. BANK_STATUS holds, for bank b,
-valid in bit ``8b``, stale in bit ``8b + 1`` and the context in bits
-``8b + 4`` to ``8b + 2``. After a main reset both banks are invalid, and
-the first context to be used is loaded into bank 0. The SRAMs are not reset,
+Scissor bounds are signed 16-bit whole pixels, inclusive, with x in bits 15:0
+and y in bits 31:16 of each 32-bit half. The counters are 16 bits wide in bits
+15:0, stop at 0xFFFF, and are cleared by any write. BANK_STATUS holds, for bank
+b, valid in bit ``8b``, stale in bit ``8b + 1`` and the context in bits
+``8b + 4`` to ``8b + 2``. The context field of an invalid bank is undefined.
+A stale bank keeps its valid bit. After a main reset both banks are invalid,
+and the first context to be used is loaded into bank 0. The SRAMs are not reset,
 so state must be written before a context is used. A 32-bit write is a read-modify-write of the 64-bit
 word.
 
@@ -323,16 +330,18 @@ before the records of the last piece. Younger triangles that were in flight
 when the clip was found are processed again and keep their place.
 
 A triangle takes the state of its context from one of two banks, chosen
-when it is first issued to the tiles. It keeps that bank when it is processed
-again after a clip, and its pieces use the same bank. A write that has landed
+when it is first issued to the tiles. A triangle that selects no viewport
+takes no bank. A triangle keeps its bank when it is processed again after a
+clip, and its pieces use the same bank. A write that has landed
 in the SRAM marks stale every bank that holds its context or is being loaded
 with it, and a stale bank serves only the triangles that had chosen it before.
 As seen at the ports:
 
-* a triangle accepted on ``prim_*`` after the OKAY of a write sees the new value;
-* a triangle accepted earlier sees the old or the new value, and once one
-  triangle of a context has seen the new value, every later triangle of that
-  context does;
+* a triangle whose third transfer on ``prim_*`` follows the OKAY of a write
+  sees the new value;
+* a triangle whose third transfer came earlier sees the old or the new value,
+  and once one triangle of a context has seen the new value, every later
+  triangle of that context does;
 * the pieces of a clipped triangle see the value that the triangle saw, so a
   write whose address phase follows the clip request is not seen by them.
 
@@ -359,18 +368,28 @@ every register behind it after ``rst_n`` rises, each of the four outputs is
 low. The AHB slave sees the main reset through its own synchronizer, at most 4
 ``hclk`` cycles after ``rst_n`` falls, and from then until it sees the release
 every access is answered with ERROR, including one that is in its wait states.
-The SRAM contents are kept, the tile banks become invalid, the credit count
-returns to 32 and the counters are cleared.
+A write answered so in its wait states may or may not have landed in the
+SRAM. The SRAM contents are kept, the tile banks become invalid, the credit
+count returns to 32 and the counters are cleared.
+
+Counting the first rising edge after ``rst_n`` rises as the 1st,
+``prim_ready`` rises at the 17th edge of ``clk``, or at the 18th for a rise
+within the synchronizer's setup and hold window. With both clocks at their
+stated periods, the slave stops answering ERROR for the reset from the 6th
+edge of ``hclk`` on.
 
 ``rst_n`` also resets the rasterizer's record buffer and credit return and the
 clipper's request and answer state, which must be clear before ``rst_n`` rises.
 No credit for a record sent before the reset is returned after it, and no
-answer to a request made before it arrives.
+answer to a request made before it arrives. The primitive source need not be
+reset by ``rst_n``. After the reset the block expects vertex 0, so the rest of
+a triangle cut by the reset is discarded as framing errors.
 
 A reset of ``hresetn`` alone resets the AHB slave and both sides of the clock
 crossing. An access that the main domain has already taken from the crossing
 completes in the SRAM and its answer is discarded; accesses still in the
-crossing are discarded. The main domain and its traffic continue.
+crossing are discarded. The main domain, its counters and its traffic
+continue.
 
 Ports of vps_tile
 -----------------

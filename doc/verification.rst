@@ -85,10 +85,10 @@ counts as four separate runs.
 Bounds that the bench sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface states no time for some events, and the bench waits for them
-within a bound that it sets. Passing one of these bounds fails the run
-although the interface does not forbid it, so a bound can be raised if a
-change of the design needs more time.
+The bench waits for the events below within bounds that it sets. For the
+last three the interface states no time, so passing one of those bounds fails
+the run although the interface does not forbid it, and the bound can be
+raised if a change of the design needs more time.
 
 ====================================================== ===============
 Event                                                  Bench bound
@@ -321,8 +321,9 @@ These points are not checked, or only in part:
 
 * A zero-delay simulation takes a fall of ``rst_n`` on a clock edge at that
   edge, so the later edge that the interface allows has never been seen.
-* The slave's release after ``rst_n`` rises and the rise of ``prim_ready``
-  have no stated bound, and are judged against the bounds above.
+* The rise of ``prim_ready`` and the slave's release after ``rst_n`` rises
+  are judged against the first two bounds above, which are looser than those
+  of the interface specification, section Resets.
 * A triangle without a record shows nothing at the ports, so where the bench
   needs its progress it adds a younger triangle with a record.
 * The tile bench runs only in coverage and mutants, so a failure there shows
