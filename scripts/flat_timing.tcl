@@ -37,13 +37,14 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc [need $::env(SDC_DIR)/vps_top_$mode.sdc]
 
-# Every flop must see a clock edge. A clock gate whose test enable is held at
-# a constant 1 passes none in OpenSTA, which leaves its flops and their scan
-# links untimed without any warning.
+# Every flop must see its active clock edge. A clock gate whose test enable
+# is held at a constant 1 passes only the falling edge in OpenSTA, which
+# leaves its flops and their scan links untimed without any warning.
 set flops [all_registers -edge_triggered -clock_pins]
 set unclocked {}
 foreach pin $flops {
-  if {[get_property $pin arrival_max_rise] eq "-INF" && [get_property $pin arrival_max_fall] eq "-INF"} {
+  set edge [expr {[regexp {^S?DFFL} [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+  if {[get_property $pin arrival_max_$edge] eq "-INF"} {
     lappend unclocked [get_full_name $pin]
   }
 }
