@@ -1,7 +1,8 @@
 # Every signal port gets a buffer of its own between the pin and the logic,
 # so that the integrator's driver and load see one known cell. An output
 # driven by a buffer or inverter already has one, as has an input that reaches
-# only buffers, inverters and registers.
+# only buffers, inverters and registers. A clock gate counts as logic, since
+# test_mode, free in mode shift, reaches the gates' test enables.
 proc buffer_bare_ports {master_name skip} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -22,7 +23,7 @@ proc buffer_bare_ports {master_name skip} {
       if {[regexp {^(BUF|INV)} [$load getName]]} {
         continue
       }
-      if {[$bterm getIoType] eq "OUTPUT" || ![$load isSequential]} {
+      if {[$bterm getIoType] eq "OUTPUT" || ![$load isSequential] || [string match ICG* [$load getName]]} {
         set bare 1
       }
     }
