@@ -16,6 +16,8 @@ second round. r41 is r40's first detailed route through the ECO's second
 round again, with the late leaves moved, and its row the sign-off run.
 r42 repeats that round with the read-back fix, and its row is the ECO's
 own extraction.
+r43 rebuilds both levels from an empty build folder, its tile row from the
+sign-off run and its top rows from the stage reports.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -94,6 +96,9 @@ r40   top   routed     -100.7    -5.1       -75.2     0        not run   not run
 r40   top   ECO        -56.4     -0.85      -49.3     0        0         9,375.3
 r41   top   ECO        -43.9     -0.67      -47.9     0        0         9,417.0
 r42   top   ECO        -49.2     -0.57      -43.7     0        not run   not run
+r43   tile  ECO        +10.5     0.0        +13.1     0        0         7,101.6
+r43   top   clock tree -40.3     -0.79      -45.9     not run  not run   not run
+r43   top   global rt  -43.3     -0.16      -53.7     not run  not run   not run
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:
@@ -172,3 +177,7 @@ Records:
   that kept the hold pass from padding the moved registers' data, run r42
   with that fixed (ECO extraction only), and a trial of the tile's ECO on
   its global routes (t42), not kept.
+* :doc:`r43-shift-test-mode` covers both levels rebuilt with ``test_mode``
+  free in mode shift, the count of flops with a clock in shift before and
+  after, the port buffer on the tile's ``test_mode``, and the tile's whole
+  sign-off run.

@@ -10,11 +10,15 @@ pieces come back through the same tiles. The block is built in ASAP7 for
 1.10 GHz at the slow corner as sixteen hardened tiles (`vps_tile`) around a
 spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
-<img src="runs/img/tile_route_r33.png" alt="routed tile, run r33" width="160">
+<img src="runs/img/tile_route_r43.png" alt="routed tile, run r43" width="160">
 
 The design is **not signed off**. The tile passes a whole run of the
-sign-off command (SIGNOFF PASS, run r36, the same figures as r33). The top
-does not: run r41 took r40's first detailed route through the flow's ECO
+sign-off command (SIGNOFF PASS, run r43, rebuilt from an empty build folder
+with the shift constraints that leave `test_mode` free and a port buffer on
+its `test_mode`, commit 34cfc8b). The top does not. Its rebuild in r43 had
+reached the first detailed route when these figures were written, so its
+last whole sign-off run is still r41's, made with the old shift
+constraints: run r41 took r40's first detailed route through the flow's ECO
 again, now moving the leaf buffers of late port registers onto earlier nets
 of the tree, and routed it again (commit 3062578). Its whole sign-off run
 passes static IR drop, routing, DRC, LVS and the electrical checks, brings
@@ -31,10 +35,10 @@ frozen at commit 2379c00.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained six-viewport workload | at least 1.9 records per clock | 2.000 | bench run `test=workload` |
-| Tile setup at SS, 909 ps, extracted | slack at least 0 | +3.7 ps | r36 (as r33), sign-off run |
-| Tile hold at FF, extracted | slack at least 0 | +10.1 ps | r36 (as r33), sign-off run |
-| Tile routing | no violation | 0 router violations, 237,460 um of wire | r36 (as r33), sign-off run |
-| Tile static IR drop | 1% inside the tile | 0.49% (3.4 mV) at 14.7 mW | r36 (as r33), sign-off run |
+| Tile setup at SS, 909 ps, extracted | slack at least 0 | +10.5 ps (r36: +3.7 ps) | r43, sign-off run |
+| Tile hold at FF, extracted | slack at least 0 | +13.1 ps in both modes, every scan input timed in `shift` (r36: +10.1 ps) | r43, sign-off run |
+| Tile routing | no violation | 0 router violations, 237,384 um of wire | r43, sign-off run |
+| Tile static IR drop | 1% inside the tile | 0.48% (3.4 mV) at 14.6 mW | r43, sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
 | Top setup at placement, handshake pins at the spine's end | 909 ps | -12.6 ps, ideal clocks | r36 |
 | Top after its clock tree | slack at least 0 | -70.2 ps setup (SS), -19.7 ps hold (FF), mean insertion 608.1 ps (r36: 896.0) | r40, estimated wires |
@@ -59,9 +63,9 @@ frozen at commit 2379c00.
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Top static IR drop | 2% at the top | 1.15% on VDD (8.07 mV, in the north band), 1.09% on VSS | r41, sign-off run |
-| Flat timing across both levels | slack at least 0 | `func`: -75.8 ps setup (SS, `prim_valid` into the skid buffer's count, timed from a tile register near the mean of both levels), +5.0 ps hold (SS), -34.0 ps hold (FF); `shift`: -37.3 ps hold (FF); 0 drivers unannotated (r40: -100.2 ps setup, -38.2 ps hold at FF) | r41 with its tile, `make check-flat-timing` |
+| Flat timing across both levels | slack at least 0 | `func`: -75.8 ps setup (SS, `prim_valid` into the skid buffer's count, timed from a tile register near the mean of both levels), +5.0 ps hold (SS), -34.0 ps hold (FF); `shift`: -37.3 ps hold (FF), with `test_mode` then held at 1, which left 101,326 of 115,574 flops without a clock (counted at r43's tree); 0 drivers unannotated (r40: -100.2 ps setup, -38.2 ps hold at FF) | r41 with its tile, `make check-flat-timing` |
 | Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r41, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r36); top: SIGNOFF OPEN (slack, clocks) | r41 |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r43); top: SIGNOFF OPEN (slack, clocks) in r41, not yet run on r43 | r43, r41 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -108,7 +112,7 @@ of the RTL with four planted faults, each of which must fail its run.
 | `make check-four-state` | four-state Icarus run of the RTL from X through reset |
 | `make check-bench-bad` | the benches on copies of the RTL with four planted faults, each of which must fail its run |
 | `make check-slvt check-record-depth` | SLVT share over both levels, register stages from tile pin to output register |
-| `make check-flat-timing` | both levels linked flat in OpenSTA with each copy's parasitics, both modes and corners |
+| `make check-flat-timing` | both levels linked flat in OpenSTA with each copy's parasitics, both modes and corners; fails on any flop without its clock edge |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners with an early view each, netlists, SPEF, SDC for each mode, manifest) |
 | `make check-views` | the top's hand-off views read as an integrator reads them, ports compared, constraints and Liberty arcs checked |
 | `make model` | the Murphi models of the protocol and the pipeline |
@@ -156,4 +160,15 @@ r41 moved leaves, which the pass no longer does. A whole `make signoff`
 from an empty build folder would take about 6.3 hours on this machine
 (r40's top from its tree to the GDS took 3.5 hours, with two detailed
 routes of 75 to 81 minutes each), over the 6 hours aimed at, so no release
-run has been made.
+run has been made. In r43 the tile took 1.7 hours to its views.
+
+The shift constraints of both levels leave `test_mode` free since commit
+3e734f9. Held at 1, it left every flop behind a clock gate without a clock
+in plain OpenSTA: at r43's tree, 101,326 of 115,574 flops of both levels
+linked flat. The sign-off command timed every scan input of the tile in
+`shift` with the old constraints as well, and the tile's shift figures did
+not move (r43), but the flat
+timing figures of r41 in `shift` and the top's shift sign-off figures of
+r41 were read with the old constraints, and neither has been read again
+with the new ones. `make check-flat-timing` now fails on a flop without its
+clock edge; it and its bad case have not yet run on a finished top.
