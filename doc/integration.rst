@@ -13,11 +13,13 @@ Figures of the top come from run r28 and figures of the tile from run r24,
 except where a figure names a later run: r36, a top finished without its
 ECO, r37, the same top with the flow's ECO, r39, the top with the tree of
 SLVT cells and the flow's ECO, r40, that top rebuilt from its tree with the
-ECO in two rounds, or r41, r40's first route through the ECO's second round
-again with the late port registers' leaves moved, the latest whole sign-off
-run. None of them passes the sign-off command at the top (r41: setup, hold,
-port-register skew and one clock pin's slew), so the top's timing, power and
-IR-drop figures are to be updated from the release run.
+ECO in two rounds, r41, r40's first route through the ECO's second round
+again with the late port registers' leaves moved, or r43, both levels
+rebuilt from an empty build folder, the latest whole sign-off run. None of
+them passes the sign-off command at the top (r41: setup, hold,
+port-register skew and one clock pin's slew; r43 the same classes, worse),
+so the top's timing, power and IR-drop figures are to be updated from the
+release run.
 
 Corners are named as in the ASAP7 libraries: SS (0.63 V, 100 C), TT (0.70 V,
 25 C) and FF (0.77 V, 0 C).
@@ -144,9 +146,9 @@ the chip's grid feeds each strap that evenly.
 ============ ====================== ======= =========================================
 Level        Static drop            Share   Run
 ============ ====================== ======= =========================================
-``vps_tile`` 0.49% (3.4 mV)         1%      r36, 14.65 mW
-``vps_top``  VDD 1.15% (8.07 mV),   2%      r41, 290.5 mW; r39: 2.49% and 2.33% at a
-             VSS 1.09% (7.7 mV)             cluster of clock buffers, since spread
+``vps_tile`` 0.48% (3.4 mV)         1%      r43, 14.65 mW
+``vps_top``  VDD 1.11% (7.74 mV),   2%      r43, 288.8 mW; r39: 2.49% and 2.33% at a
+             VSS 1.03% (7.24 mV)            cluster of clock buffers, since spread
 ============ ====================== ======= =========================================
 
 Both analyses run at 0.70 V with the power of the workload below. In r28,
@@ -167,7 +169,7 @@ Port     Period             Domain
 The block's trees are built and balanced from its clock pins. The table gives
 the insertion delay that the chip sees, as the arrival at the clock pins of
 the top's registers and of the tiles after the edge at the block's clock
-pin, driven by a BUFx4, in mode ``func`` of r41's sign-off run (r37, the
+pin, driven by a BUFx4, in mode ``func`` of r43's sign-off run (r37, the
 tree before the SLVT cells: 909.1 ps mean at SS).
 The ``clk`` figures include the 128 lockup latches of the scan chains.
 
@@ -175,21 +177,23 @@ The ``clk`` figures include the 128 lockup latches of the scan chains.
 Clock    Corner Sinks     Earliest (ps)  Mean (ps)  Latest
                                                     (ps)
 ======== ====== ========= ============== ========== =========
-``clk``  SS     8,874     554.6          663.2      722.8
-``clk``  TT     8,874     448.3          537.7      594.8
-``clk``  FF     8,874     395.0          474.7      529.4
-``hclk`` SS     105       53.8           62.1       71.6
-``hclk`` TT     105       40.5           48.5       58.2
-``hclk`` FF     105       33.9           42.0       52.2
+``clk``  SS     8,874     559.3          655.9      743.3
+``clk``  TT     8,874     451.2          531.8      618.9
+``clk``  FF     8,874     396.8          469.8      556.0
+``hclk`` SS     105       56.0           62.7       72.3
+``hclk`` TT     105       42.1           48.6       58.4
+``hclk`` FF     105       35.1           41.8       52.0
 ======== ====== ========= ============== ========== =========
 
 Every port budget counts from the mean arrival of its clock, so the chip's
-tree must reach the ``clk`` pin 663.2 ps (SS) earlier than the neighbours'
-registers that face the block's ports, and the ``hclk`` pin 62.1 ps earlier.
+tree must reach the ``clk`` pin 655.9 ps (SS) earlier than the neighbours'
+registers that face the block's ports, and the ``hclk`` pin 62.7 ps earlier.
 The budgets also assume every port register within 5% of the period (45.5 ps)
 of the mean. In r41, 3 of the 1,288 port registers miss that at SS, TT and
 FF, all late, and the worst (``rec_data1[335]``) is clocked at 722.8 ps,
-59.6 ps after the mean (r40: 73, worst 56.9 ps).
+59.6 ps after the mean (r40: 73, worst 56.9 ps). In r43, 300 miss it at SS
+(368 at FF), most of them output registers, and the worst
+(``rec_data1[291]``) is clocked 87.4 ps after a mean of 655.9 ps at SS.
 
 The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins, and they are written without a
@@ -199,7 +203,7 @@ which at the top are tile clock pins, and so leaves out the tile's own tree
 behind them (230 to 310 ps at SS in r37's views). The hand-off script writes
 them again with the whole latency, the tiles' trees included, after checking
 that each arc held the network delay that OpenSTA's latency report gives for
-it. The views of r41 (tile as r33) give these figures (rising edge). The
+it. The views of r43 give these figures (rising edge). The
 table above stops at the tiles' clock pins, while the arcs reach the tiles'
 registers, so the latest figure of the arcs lies above the table's. The
 tile's registers are clocked 234.4 to 311.1 ps after its pin in its own
@@ -208,15 +212,15 @@ sign-off run at SS (r24).
 ========= ======= ======================== ========================
 Pin       Corner  min_clock_tree_path (ps) max_clock_tree_path (ps)
 ========= ======= ======================== ========================
-top clk   slow    518.5                    843.7
-top clk   typical 426.2                    697.1
-top clk   fast    370.5                    617.1
-top hclk  slow    40.3                     62.2
-top hclk  typical 31.9                     52.7
-top hclk  fast    27.6                     48.6
-tile clk  slow    195.5                    283.9
-tile clk  typical 148.6                    213.4
-tile clk  fast    121.6                    172.8
+top clk   slow    524.0                    833.6
+top clk   typical 429.4                    687.4
+top clk   fast    375.7                    607.6
+top hclk  slow    42.4                     62.7
+top hclk  typical 33.4                     52.8
+top hclk  fast    28.8                     48.3
+tile clk  slow    195.6                    284.1
+tile clk  typical 148.7                    213.6
+tile clk  fast    121.5                    172.8
 ========= ======= ======================== ========================
 
 Ports and budgets
@@ -451,9 +455,10 @@ and ``build/handoff/vps_tile/``. The integrator gets, for each level:
 
 ``make check-views`` compares the top's Liberty with the block's own timing of
 the same port paths on its netlist and SPEF, setup against the corner's
-model and hold against its early model. On r41 it passes at every corner:
+model and hold against its early model. On r43 it passes at every corner:
 1,265 outputs and inputs compared for setup and 1,264 for hold, none more
-than 5 ps from the block's own figure (r39: none more than 4.5 ps). On r37 77 outputs at SS (124 at
+than 5 ps from the block's own figure (r41 the same, r39: none more than
+4.5 ps). On r37 77 outputs at SS (124 at
 FF) had been more than the 5 ps tolerance out, by up to 24.6 ps at FF
 (``rec_data1[72]``, 76.5 ps of wire after a BUFx12f). Their setup arcs were
 optimistic, because the model lumps the wire behind a port's driver, and

@@ -432,7 +432,12 @@ session that has changed nets leaves them out of the extraction that it
 reads back, so that the estimator times them on Steiner trees, priced on
 M5 for the clock. Read from the extraction, the nets that had gained a
 leaf kept their old wires in r41, the moved registers read up to 62 ps
-early, and the hold pass padded none of their data.
+early, and the hold pass padded none of their data. The pass takes each
+net's arrival from the timing before its moves and keeps the moves without
+comparing its estimate before and after them. In r43 it put up to 11
+leaves onto one upper net of the output stage's second gated clock, its
+estimate grew from 379 port registers beyond the bound to 384 (worst 68.4
+to 103.8 ps), and the sign-off run read 300 beyond at SS.
 
 In r39 the tree's taps and the starts of its lines also put 33 SLVT
 BUFx12f within 8 um of each other at one branch point of the spine,

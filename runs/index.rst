@@ -16,8 +16,11 @@ second round. r41 is r40's first detailed route through the ECO's second
 round again, with the late leaves moved, and its row the sign-off run.
 r42 repeats that round with the read-back fix, and its row is the ECO's
 own extraction.
-r43 rebuilds both levels from an empty build folder, its tile row from the
-sign-off run and its top rows from the stage reports.
+r43 rebuilds both levels from an empty build folder, its tile row and its
+top's ECO row from the sign-off runs, its top's routed row from the
+second ECO round's extraction of the first round's route (setup before
+the setup pass, hold before the hold pass), and its other top rows from
+the stage reports.
 r30's routed row comes from its ECO's own extraction, setup after the clock
 pass and hold after the setup pass, and r38's from the flow's own extraction
 of the routed top without its ECO. Area is the cell area without taps, fill
@@ -99,6 +102,8 @@ r42   top   ECO        -49.2     -0.57      -43.7     0        not run   not run
 r43   tile  ECO        +10.5     0.0        +13.1     0        0         7,101.6
 r43   top   clock tree -40.3     -0.79      -45.9     not run  not run   not run
 r43   top   global rt  -43.3     -0.16      -53.7     not run  not run   not run
+r43   top   routed     -73.0     -4.0       -64.3     0        not run   not run
+r43   top   ECO        -68.7     -0.54      -69.3     0        0         9,442.6
 ===== ===== ========== ========= ========== ========= ======== ========= ===========
 
 Records:

@@ -133,13 +133,137 @@ ECO on the global routes,    not kept                    -28.3 ps setup, -44.3 p
 after its hold pass                                      hold at FF (177 endpoints)
 ============================ =========================== ===========================
 
-The ECO's clock pass found 79 port registers beyond 45.5 ps (77 late,
-worst 51.5 ps) on the global routes. The route of the first round was
-running when this record was written, and the second round, the finish and
-the top's sign-off run were not reached in this session; with the first
-round a make stage of its own (commit edcb75d), ``make final-top`` goes on
-from its routes. No figure of the top's shift timing with the new
-constraints exists yet, and the project's flat timing check, with its new
-count, has not been run on a finished top, so its failure on the bad case
-(``check-flat-timing-bad``, the shift constraints with ``test_mode`` at 1)
-has not been seen either.
+The ECO's clock pass on the global routes found 79 port registers beyond
+45.5 ps (77 late, worst 51.5 ps). It moved 29 leaf buffers onto earlier
+nets and added 14 delay buffers in front of early ones, and its estimate
+then read 1 register beyond. The first detailed route finished clean in
+5,364 s at 33.2 GB (6 passes: 20,537, 4,136, 2,728, 123, 5 and 0
+violations).
+
+The second round (``make final-top`` from the first round's routes, the
+first round being a make stage of its own since commit edcb75d) read the
+extracted routes quite differently:
+
+.. code-block:: none
+
+   eco: 379 port registers beyond 45.5 ps (5 early, 374 late), worst 68.4 ps, extracted routes
+   eco: 73 leaf buffers of late port registers on earlier nets, 49 buffers that fed them alone removed
+   eco: 384 port registers beyond 45.5 ps (16 early, 368 late), worst 103.8 ps, new nets on Steiner trees
+   eco: 328 input paths under the hold margin, 296 padded with 783 buffers, 141 stopped by setup, the limit or a register's path
+
+Most of the late registers are the output stage's, on its second gated
+clock. Of the 73 leaves moved, 49 went onto the five upper nets of that
+gated clock's own tree (up to 11 onto one net), since those clock no
+register themselves. The pass takes each net's arrival as it was before
+the leaves that it moves there itself, and it keeps its moves whether or
+not its estimate improves, so the estimate after the moves was worse than
+before them. The setup pass took setup at SS from -73.0 to -31.3 ps on
+estimates, and the hold pass read -45.6 ps at FF on 264 endpoints. The
+route took 5,142 s at 34.6 GB (20,838, 4,218, 3,041, 123, 4 and 0
+violations), and the finish and GDS 165 s.
+
+The routed top (``runs/img/top_route_r43.png``) and the sign-off command's
+whole run with ``--record`` (``build/signoff/vps_top``, 10 jobs, 51
+minutes, cell area 9,442.6 um2, 288.8 mW):
+
+.. code-block:: none
+
+   OPEN  slack        29 of 36 items passed, 416 s
+           fail setup/func/SS: -0.06865 ns (at least 0), north_slot1[166]$_DFF_P_/QN to spine_slot1[166]$_DFF_P_/D; 46 of 22397 endpoints miss
+           fail hold/func/FF: -0.069285 ns (at least 0), scan_in[3] to u_input.u_skid.storage[1][30]$_DFFE_PP_/SI; 607 of 22391 endpoints miss
+           fail hold/shift/FF: -0.069285 ns (at least 0), scan_in[3] to u_input.u_skid.storage[1][30]$_DFFE_PP_/SI; 607 of 22450 endpoints miss
+   OPEN  clocks       11 of 16 items passed, 796 s
+           fail port_skew/func/SS/clk: 0.087427 ns (at most 0.04545), rec_data1[291]$_DFF_P_/CLK at 0.7433, mean 0.6559; 300 of 1280 port registers over
+           fail slew/func/TT: 85.386 ps (at most 60), spine_slot1[352]$_DFF_P_/CLK; 8 of 8979 pins over
+   PASS  routing      6 of 6 items passed, 1841 s
+   PASS  ir           2 of 2 items passed, 1081 s
+   PASS  drc          3 of 3 items passed, 3044 s
+   SIGNOFF OPEN vps_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst hold path is a scan input into the input skid buffer, whose
+registers hang behind ``eco_clock_delay_eco_global_clock_1``: the first
+round added that delay buffer where they read 47 ps early on the global
+routes, and the second moved it onto an earlier net when they read 47 ps
+late on the detailed routes. At FF they are clocked at 536.2 ps, 99.1 ps
+after the input's reference register. The worst setup path is the north
+merge chain's four AO221x1 stages, as in r41.
+
+Shift on the top
+----------------
+
+The same layout was timed by the sign-off command with the shift
+constraints of commit 5fe7be0 (``test_mode`` at 1, ``--only timing``, out
+folder of its own) and with those of this commit (the whole run):
+
+============================== ============== ==============
+Shift, top (r43 layout)        ``test_mode``  ``test_mode``
+                               at 1           free
+============================== ============== ==============
+Hold at SS                     -58.8 ps       -58.8 ps
+Hold at TT                     -64.8 ps       -64.8 ps
+Hold at FF                     -69.3 ps       -69.3 ps
+Endpoints with a hold slack    22,390         22,450
+Scan inputs with a hold slack  8,851 of 8,851 8,851 of 8,851
+Scan inputs that miss at FF    161            161
+============================== ============== ==============
+
+As on the tile, the command's own runs time every scan input of the top's
+8,851 flops with either constraint, and the 60 more endpoints are the
+top's clock gates' test enables. The shift hold misses are the same paths
+as in the functional mode, the skid buffer's scan and data inputs among
+them.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` linked both levels flat with the netlists and
+parasitics of the sign-off command's extraction of r43 (those of the
+``--only timing`` run, the same layout), in 2,179 s at 12.6 GB:
+
+.. code-block:: none
+
+   flat timing: func  slow setup    -76.3 ps  hold    -12.7 ps  unannotated 0  unclocked 0 of 115574 flops  FAIL
+   flat timing: func  fast setup     75.7 ps  hold    -54.1 ps  unannotated 0  unclocked 0 of 115574 flops  FAIL
+   flat timing: shift slow setup   3307.7 ps  hold    -12.7 ps  unannotated 0  unclocked 0 of 115574 flops  FAIL
+   flat timing: shift fast setup   3847.0 ps  hold    -54.1 ps  unannotated 0  unclocked 0 of 115574 flops  FAIL
+
+Every flop of both levels has its clock edge in both modes at both
+corners. The worst setup at SS is ``clip_ready`` into ``clip_x[9]``, and
+the worst hold at both corners is the skid buffer's path above. In r41,
+with ``test_mode`` held at 1, the shift figures covered 14,248 of the
+115,574 flops.
+
+``make check-flat-timing-bad`` ran both bad cases on the same files in
+1,764 s. The first, the tile's SPEF with nets stripped, fails on 429,918
+unannotated pins. The second, the committed shift constraints
+with ``test_mode`` at 1 again (``tests/cases/flat_timing_unclocked/``),
+fails on the new count, which is the 101,326 flops that the OpenSTA probe
+found at the tree:
+
+.. code-block:: none
+
+   flat timing: shift slow setup   4441.0 ps  hold    -20.8 ps  unannotated 0  unclocked 101326 of 115574 flops  FAIL
+       unclocked cfg_data[0]$_DFF_P_/CLK
+   flat timing: FAIL
+   check-flat-timing-bad: the check failed as expected
+
+Other checks on the finished top
+--------------------------------
+
+``make check-scan-top`` passed 65 of 65 chains (296 s), and
+``check-floorplan-top``, ``check-slvt`` (1.04% SLVT over both levels) and
+``check-record-depth`` (3 cycles at most) passed. ``make handoff`` wrote
+the views of both levels in 741 s on 4 threads, and ``make check-views``
+passed on them: every endpoint constrained in both modes on the hand-off
+SDC, which no longer unsets a case on ``test_mode``, and 1,265 port paths
+within 5 ps of the block's own timing at every corner.
+
+Not run or not reached
+----------------------
+
+The ECO's clock pass was not changed after what r43 showed of it, and no
+top was routed again.
+
+The tile's whole sign-off run was not repeated, since nothing of the tile
+changed after it. ``make signoff`` as a whole was not run, so the changed
+verdict of its sign-off steps has not been seen on an open level.

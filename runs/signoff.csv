@@ -15,16 +15,16 @@ vps_tile,timed_endpoints,27522
 vps_tile,wire_length_um,237384
 vps_top,bench_cycles,4238
 vps_top,bench_records_per_clock,2
-vps_top,cell_area_um2,9416.97
+vps_top,cell_area_um2,9442.59
 vps_top,core_area_um2,265471
 vps_top,die_area_um2,268157
 vps_top,excepted_endpoints,322
-vps_top,exceptions,16
-vps_top,hold_slack_ns,-0.047851
+vps_top,exceptions,15
+vps_top,hold_slack_ns,-0.069285
 vps_top,max_delays_ns,10.909
 vps_top,period_ns,0.909
-vps_top,power_mw,290.468
-vps_top,setup_slack_ns,-0.043864
+vps_top,power_mw,288.777
+vps_top,setup_slack_ns,-0.06865
 vps_top,synth_cells,34964
-vps_top,timed_endpoints,46733
-vps_top,wire_length_um,2.05925e+06
+vps_top,timed_endpoints,46793
+vps_top,wire_length_um,2.01611e+06

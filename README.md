@@ -12,23 +12,20 @@ spine (`vps_top`) with three SRAMs and an AHB-Lite slave for the viewport state.
 
 <img src="runs/img/tile_route_r43.png" alt="routed tile, run r43" width="160">
 
-The design is **not signed off**. The tile passes a whole run of the
-sign-off command (SIGNOFF PASS, run r43, rebuilt from an empty build folder
-with the shift constraints that leave `test_mode` free and a port buffer on
-its `test_mode`, commit 34cfc8b). The top does not. Its rebuild in r43 had
-reached the first detailed route when these figures were written, so its
-last whole sign-off run is still r41's, made with the old shift
-constraints: run r41 took r40's first detailed route through the flow's ECO
-again, now moving the leaf buffers of late port registers onto earlier nets
-of the tree, and routed it again (commit 3062578). Its whole sign-off run
-passes static IR drop, routing, DRC, LVS and the electrical checks, brings
-the port registers beyond their bound from 73 to 3 and setup at SS from
--56.4 to -43.9 ps, and reads hold -47.9 ps at FF (r40: -49.3 ps) and one
-clock pin over the slew limit. Setup, hold and the clock checks stay open,
-each listed in `signoff/pending` with its figure and cause. The RTL is
-frozen at commit 2379c00.
+The design is **not signed off**. Run r43 rebuilt both levels from an empty
+build folder with the shift constraints that leave `test_mode` free. The
+tile passes a whole run of the sign-off command (SIGNOFF PASS, commit
+34cfc8b). The top, finished at commit cb85930, does not: its whole
+sign-off run passes static IR drop, routing, DRC, LVS, the electrical checks
+and every function check, and reads setup -68.7 ps at SS, hold -69.3 ps at
+FF in both modes, 300 to 368 port registers beyond their bound and 8 clock
+pins over the slew limit (SIGNOFF OPEN on slack and clocks). Its best run
+is still r41 (setup -43.9 ps, hold -47.9 ps, 3 port registers beyond),
+made with the old shift constraints. Each open class is listed in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+2379c00.
 
-<img src="runs/img/top_route_r41.png" alt="routed top, run r41" width="90">
+<img src="runs/img/top_route_r43.png" alt="routed top, run r43" width="90">
 
 ## Targets and results
 
@@ -41,31 +38,31 @@ frozen at commit 2379c00.
 | Tile static IR drop | 1% inside the tile | 0.48% (3.4 mV) at 14.6 mW | r43, sign-off run |
 | Top setup at placement | 909 ps | -9.7 ps, ideal clocks | r23 |
 | Top setup at placement, handshake pins at the spine's end | 909 ps | -12.6 ps, ideal clocks | r36 |
-| Top after its clock tree | slack at least 0 | -70.2 ps setup (SS), -19.7 ps hold (FF), mean insertion 608.1 ps (r36: 896.0) | r40, estimated wires |
-| Top after global routing | slack at least 0, no overflow | -30.1 ps setup (SS), -43.0 ps hold (FF, left to the ECO), 0 overflow; r38: -132.3 ps after hold repair at FF | r40, routed estimates after the repairs on them |
-| Top after the ECO on the global routes and one detailed route, own extraction | slack at least 0 | -100.7 ps setup (SS), -75.2 ps hold (FF) | r40, routed clean in 75 min at 35.1 GB |
-| Top after the ECO's second round and route, own extraction | slack at least 0 | -43.9 ps setup (SS, the north merge chain), -47.9 ps hold (FF), no slew violation; r40: -56.4 ps, -49.3 ps | r41, second route in 81 min at 35.3 GB |
-| Top setup and hold, extracted | slack at least 0 | -43.9 ps setup (SS, 57 endpoints, row 0 into `north_slot1[55]`); hold -37.7 ps (SS), -43.7 ps (TT), -47.9 ps (FF, 259 endpoints, the input skid buffer), the same hold in `shift`; r40: -56.4 ps setup, -49.3 ps hold at FF | r41, sign-off run |
-| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 3 of 1,288 beyond at SS, TT and FF, all late, worst 59.6 ps (`rec_data1[335]`); r40: 73, worst 56.9 ps | r41, sign-off run |
-| Clock-pin slew at typical | at most 60 ps | 1 pin over, 64.8 ps (`rec_data1[276]`); r40: none over | r41, sign-off run |
-| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over | r41, sign-off run |
-| Top routing | no violation | 0 router violations | r41, sign-off run |
+| Top after its clock tree | slack at least 0 | -40.3 ps setup (SS), -45.9 ps hold (FF), mean insertion 608.8 ps at SS, no port register beyond 45.5 ps (r40: -70.2 ps, -19.7 ps) | r43, estimated wires |
+| Top after global routing | slack at least 0, no overflow | -43.3 ps setup (SS), -53.7 ps hold (FF, left to the ECO), 0 overflow (r40: -30.1 ps, -43.0 ps) | r43, routed estimates after the repairs on them |
+| Top after the ECO on the global routes and one detailed route, own extraction | slack at least 0 | -73.0 ps setup (SS), -64.3 ps hold (FF), 379 port registers beyond 45.5 ps (r40: -100.7 ps, -75.2 ps) | r43, routed clean in 89 min at 33.2 GB |
+| Top after the ECO's second round and route, own extraction | slack at least 0 | -68.7 ps setup (SS, the north merge chain), -69.3 ps hold (FF), no slew violation; r41: -43.9 ps, -47.9 ps | r43, second route in 86 min at 34.6 GB |
+| Top setup and hold, extracted | slack at least 0 | -68.7 ps setup (SS, 46 endpoints, `north_slot1[166]` into `spine_slot1[166]`); hold -58.8 ps (SS), -64.8 ps (TT), -69.3 ps (FF, 607 endpoints, a scan input into the input skid buffer), the same hold in `shift` with all 8,851 scan inputs timed; r41: -43.9 ps setup, -47.9 ps hold at FF | r43, sign-off run |
+| Top port registers | within 5% of the period (45.5 ps) of the mean clock | 300 of 1,280 beyond at SS, 359 at TT, 368 at FF, worst 87.4 ps (`rec_data1[291]`); r41: 3, worst 59.6 ps | r43, sign-off run |
+| Clock-pin slew at typical | at most 60 ps | 8 pins over, worst 85.4 ps (`spine_slot1[352]`); r41: 1 pin, 64.8 ps | r43, sign-off run |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | none over | r43, sign-off run |
+| Top routing | no violation | 0 router violations | r43, sign-off run |
 | Top outline | from 58% tile utilization | 276.804 x 968.760 um (0.268 mm2) | r19 to r23 floorplan |
 | Tile size | about 26,000 cells planned | 43,398 cells at synthesis, 53,540 after the ECO (7,101.5 um2) | r33, sign-off run |
 | Top's own logic | about 17,000 cells estimated | 34,983 cells at synthesis, 45,940 placed | r22 |
 | Tile utilization | 58% at the start | 57.9% at floorplan | r13, `make check-floorplan-tile` |
 | Channels between tiles | at most 10 um | 7.29 um | r14 to r23 |
-| SLVT share over both levels | at most 32% of cells | 1.09% | final databases of r41, `make check-slvt` |
-| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r41, `make check-record-depth` |
-| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,035 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r41, `make check-scan-tile check-scan-top`, final netlists |
+| SLVT share over both levels | at most 32% of cells | 1.04% | final databases of r43, `make check-slvt` |
+| Record path, tile pin to output register | at most 4 cycles | 3 cycles (rows 0 to 3), 2 (rows 4 to 7) | final top of r43, `make check-record-depth` |
+| Scan chains | every flop, at most 2,500 a chain, one clock domain each | tile 4 chains of 1,666 to 1,668; top 64 `clk` chains of 1,730 to 2,038 cells traced (2 lockup latches each) and one `hclk` chain of 105; shift simulation 65 of 65 | r13, r43, `make check-scan-tile check-scan-top`, final netlists |
 | No control output unknown after reset | required | passes from X, DR-3's idle tiles included | `make check-four-state` |
 | Coverage | 90% of lines and branches | top 99.6% and 99.6%, tile 100% and 100% | sign-off `--only bench,coverage,mutants` on the bench with the reset cases |
 | Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `--only mutants` on the bench with the reset cases |
-| Top static IR drop | 2% at the top | 1.15% on VDD (8.07 mV, in the north band), 1.09% on VSS | r41, sign-off run |
-| Flat timing across both levels | slack at least 0 | `func`: -75.8 ps setup (SS, `prim_valid` into the skid buffer's count, timed from a tile register near the mean of both levels), +5.0 ps hold (SS), -34.0 ps hold (FF); `shift`: -37.3 ps hold (FF), with `test_mode` then held at 1, which left 101,326 of 115,574 flops without a clock (counted at r43's tree); 0 drivers unannotated (r40: -100.2 ps setup, -38.2 ps hold at FF) | r41 with its tile, `make check-flat-timing` |
-| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r41, `make check-views` |
-| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS (r43); top: SIGNOFF OPEN (slack, clocks) in r41, not yet run on r43 | r43, r41 |
+| Top static IR drop | 2% at the top | 1.11% on VDD (7.74 mV), 1.03% on VSS | r43, sign-off run |
+| Flat timing across both levels | slack at least 0 | `func`: -76.3 ps setup (SS, `clip_ready` into `clip_x[9]`), -12.7 ps hold (SS), -54.1 ps hold (FF, a scan input into the skid buffer); `shift`: -12.7 ps (SS) and -54.1 ps (FF) hold; every one of the 115,574 flops has its clock edge in both modes, 0 drivers unannotated (r41, with `test_mode` at 1 in `shift`: -75.8 ps setup, -34.0 ps hold at FF) | r43 with its tile, `make check-flat-timing` |
+| Hand-off views | read and agree with the block | views read, 1,278 ports alike, every endpoint constrained in both modes, 1,265 port paths within 5 ps of the block's own timing at every corner (r37: 77 outputs up to 24.6 ps out) | r43, `make check-views` |
+| SIGNOFF PASS at every level | required | tile: SIGNOFF PASS; top: SIGNOFF OPEN (slack, clocks) | r43 |
 
 The runs are listed in `runs/index.rst`, with a record of each. Cell counts per
 unit against the plan are in the plan, section Sizes at first synthesis.
@@ -141,34 +138,38 @@ exactly.
 ## Open items
 
 The open items stand in `signoff/pending`, each with its figure, and the
-records of runs r28 to r41 give their causes. The main one is the input's
+records of runs r28 to r43 give their causes. The main one is the input's
 timing window. Port budgets count from a register near the mean clock
 arrival, and with 5% on-chip variation and no common path credited at a
 port, an input path loses a tenth of the insertion delay on setup at SS and
 on hold at FF, and each picosecond of hold bought with buffers at FF costs
 about two of setup at SS. The ECO pads each input path at its own load pin
 only as far as its setup allows (the plan, section Ports and budgets), and
-since r41 its clock pass moves the input registers' late leaves earlier. In
-r41 the hold pass timed the moved leaves on stale parasitics, saw them up to
-62 ps early and padded none of the skid buffer's data, which misses hold at
-FF by 47.9 ps. With that fixed (the nets that a session has changed are
-left out of the extraction that it reads back), run r42 routed the same
-round to -43.7 ps of hold at FF and -49.2 ps of setup on the ECO's own
-extraction, without a sign-off run. Setup at SS is held by the north merge chain (-43.9 ps), and one
-output register's clock pin is over the slew limit behind a net onto which
-r41 moved leaves, which the pass no longer does. A whole `make signoff`
-from an empty build folder would take about 6.3 hours on this machine
-(r40's top from its tree to the GDS took 3.5 hours, with two detailed
-routes of 75 to 81 minutes each), over the 6 hours aimed at, so no release
-run has been made. In r43 the tile took 1.7 hours to its views.
+its clock pass moves the leaf buffers of late port registers onto earlier
+nets. Setup at SS is held by the north merge chain's AO221x1 stages.
 
-The shift constraints of both levels leave `test_mode` free since commit
-3e734f9. Held at 1, it left every flop behind a clock gate without a clock
-in plain OpenSTA: at r43's tree, 101,326 of 115,574 flops of both levels
-linked flat. The sign-off command timed every scan input of the tile in
-`shift` with the old constraints as well, and the tile's shift figures did
-not move (r43), but the flat
-timing figures of r41 in `shift` and the top's shift sign-off figures of
-r41 were read with the old constraints, and neither has been read again
-with the new ones. `make check-flat-timing` now fails on a flop without its
-clock edge; it and its bad case have not yet run on a finished top.
+The ECO's clock pass is not reliable. In r41 it took the port registers
+beyond their bound from 97 to 3. In r43 its first round, on the global
+routes, estimated 1 beyond, and the detailed route gave 379. The second
+round moved 49 leaf buffers onto the five upper nets of the output stage's
+second gated clock, up to 11 onto one net, and kept the moves although its
+own estimate after them was worse (368 late, worst 103.7 ps), since the
+pass neither prices the load that it adds to a net nor compares its
+estimate before and after. The sign-off run then read 300 to 368 port
+registers beyond the bound and 8 clock pins over the slew limit, and the
+skid buffer's registers, behind a delay buffer of the first round that
+the second moved, are clocked 99 ps after the input's reference at FF.
+
+A whole `make signoff` from an empty build folder would take about 7 hours
+on this machine (in r43: the tile 1.7 hours to its views, the top 4.1
+hours from its floorplan to the GDS with two detailed routes of 86 and 89
+minutes, the top's sign-off run 51 minutes on 10 jobs, and the flat timing
+check about half an hour), over the 6 hours aimed at, so no release run
+has been made.
+
+The shift constraints of both levels leave `test_mode` free, so that
+every scan flop is clocked in `shift`. In r43 the flat timing check finds
+the clock edge at all 115,574 flops of both levels in both modes at both
+corners, where with `test_mode` at 1 it found 14,248. The sign-off
+command timed every scan input with either constraint (6,670 in each tile,
+8,851 in the top), and its shift figures did not move.
