@@ -17,10 +17,17 @@ step() {
   local start=$SECONDS
   /usr/bin/time -f '%M' -o "$out/$name.memory" "$@" >"$log" 2>&1
   local status=$?
-  # The sign-off command exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL too, so
-  # a sign-off step passes only when the last line of its log is SIGNOFF PASS.
+  # The sign-off command's last line is its verdict, in the form
+  #   SIGNOFF <verdict> <name>[ (not signed off)]: <counts>
+  # for example "SIGNOFF PASS vps_tile: 26 passed; not applicable: ...". It
+  # exits 0 on OPEN and PARTIAL too, so a sign-off step passes only when the
+  # line's first word is SIGNOFF and its second, the verdict, is PASS.
   case $name in
-    *_signoff) [ "$(tail -n 1 "$log")" = "SIGNOFF PASS" ] || status=1 ;;
+    *_signoff)
+      local word verdict_word
+      read -r word verdict_word _ < <(tail -n 1 "$log")
+      [ "$word" = SIGNOFF ] && [ "$verdict_word" = PASS ] || status=1
+      ;;
   esac
   local seconds=$((SECONDS - start))
   local memory
