@@ -55,6 +55,11 @@ step tile_layout make final-tile abstract-tile THREADS="$threads"
 tile_checks=$!
 step top_layout make final-top THREADS="$threads"
 
+# The top's sign-off run reads the tile's own run under build/signoff (its
+# verdict on the same GDS, and each copy's power), so it starts only once
+# that run has ended.
+wait "$tile_checks"
+
 # The top's sign-off run goes beside the checks that need only its layout.
 # Flat timing reads the run's parasitics, so it follows the run.
 {
@@ -70,7 +75,7 @@ step slvt_share make check-slvt
 step record_depth make check-record-depth
 step handoff make handoff THREADS=4 HANDOFF_RUN="${HANDOFF_RUN:-unnamed}"
 step views make check-views
-wait "$tile_checks" "$top_checks"
+wait "$top_checks"
 
 passed=$(cat "$out"/*.result | grep -c '^pass')
 failures=$(grep -l '^FAIL' "$out"/*.result | xargs -r -n 1 basename | sed 's/\.result$//' | tr '\n' ' ')
