@@ -186,3 +186,7 @@ Records:
   free in mode shift, the count of flops with a clock in shift before and
   after, the port buffer on the tile's ``test_mode``, and the tile's whole
   sign-off run.
+* :doc:`r43-make-signoff` covers two runs of ``make signoff`` on r43's
+  layouts: how a sign-off step is judged by the command's verdict, the
+  top's run that started beside the tile's, and the run after the fix, step
+  by step.

@@ -265,5 +265,5 @@ The ECO's clock pass was not changed after what r43 showed of it, and no
 top was routed again.
 
 The tile's whole sign-off run was not repeated, since nothing of the tile
-changed after it. ``make signoff`` as a whole was not run, so the changed
-verdict of its sign-off steps has not been seen on an open level.
+changed after it. ``make signoff`` as a whole was not run here; its runs
+on r43's layouts are in :doc:`r43-make-signoff`.

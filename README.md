@@ -165,7 +165,11 @@ on this machine (in r43: the tile 1.7 hours to its views, the top 4.1
 hours from its floorplan to the GDS with two detailed routes of 86 and 89
 minutes, the top's sign-off run 51 minutes on 10 jobs, and the flat timing
 check about half an hour), over the 6 hours aimed at, so no release run
-has been made.
+has been made. `make signoff` was run on r43's layouts, its layout steps
+current by their stamps: it passed 13 of its 15 steps, the tile's sign-off
+step (SIGNOFF PASS) among them, and failed the top's sign-off step
+(SIGNOFF OPEN) and the flat timing check, in 6,311 s (run record
+"make signoff on r43's layouts", section "Second run").
 
 The shift constraints of both levels leave `test_mode` free, so that
 every scan flop is clocked in `shift`. In r43 the flat timing check finds
